@@ -1,0 +1,160 @@
+Rufiji-DPA design review
+========================
+
+The architecture plan was reviewed before design work started, against the
+requirements alone, by working concrete cases through it: ordinary operation,
+limits with errors and mode changes, and the budgets. Each finding was shown
+with a failing case, and the plan was fixed before it was frozen. A second
+review covered the tile control, freeze and register port as they were refined
+afterwards (R2-1 to R2-5). No requirement was eased.
+
+The last column names the testbench runs (``test=...``), the Murphi models and
+the flow records in ``runs/`` that cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At one result per block, a block's last beat passes at edge e+7 and the
+       next block's first beat at e+8. Lanes 1 and 2 were read from the
+       checkpoint after the next block had started, so they gave partial sums.
+     - serious
+     - A readout register per lane, loaded when the last beat passes and
+       drained by the converter within four cycles.
+     - ``test=workload``, ``test=random``, ``model/dpa_pipeline.m``
+   * - DR-2
+     - With two quantizer buffers, a failure on word 3 of a block leaves three
+       to four output blocks open. A freeze from a count of free slots either
+       loses results or stops the replay that would complete the oldest block,
+       and the array hangs.
+     - serious
+     - Four block buffers, freeze decided from block indices, and no freeze of
+       a replaying tile from the array's freeze.
+     - ``model/dpa_messages.m``, ``test=replay`` (word 3, ``res_ready`` high and
+       toggling), ``test=workload``
+   * - DR-3
+     - The quantizer's storage alone took most of a south notch, both south
+       notches sat near 65% before routing growth, and the top came to about
+       17,000 cells.
+     - serious
+     - A south strip of about 20 um for the input stage, sequencer, register
+       port and quantizer, 18-bit buffer entries, and the top recounted at the
+       first synthesis.
+     - cell count per level and placed utilization by region in ``runs/``;
+       entry equivalence in the reference model self-test
+   * - DR-4
+     - RUN job A (E = 254) is followed at once by RUN job B (E = 244). A tile
+       that fails A's beat after B's configuration arrived reissues it shifted
+       10 places too far, and every check agrees with the wrong value.
+     - serious
+     - The array drains before the first beat of every job, and ``cfg_*``
+       changes only while the tiles are idle.
+     - ``test=jobs`` (failure on the last beat of a job with the next job
+       queued)
+   * - DR-5
+     - 2^2 is 1 mod 3, so P = 1000 at s = 5 with a stuck stage-2 select gives
+       128000 instead of 32000, and both have residue 2.
+     - serious
+     - The aligner is also checked mod 7.
+     - ``test=replay`` (injection at each aligner stage), ``test=arith``
+   * - DR-6
+     - A sum of 2^47 - 100 and 1000 legally saturates to residue 1 while the
+       unsaturated prediction gives 2, so a legal saturation replayed to fatal.
+       A saturation flag set after a failed beat also survived the replay.
+     - serious
+     - The adder is checked on its unsaturated 49-bit sum and the clamp by a
+       duplicated overflow decision, and the flag is checkpointed and restored.
+     - ``test=saturate``, ``test=arith`` (every s = 29 to 47 on both sides of
+       the rail), ``test=fatal``
+   * - DR-7
+     - A layout that meets 1.0% in the tile and 2.0% in the top can put 2.4% on
+       a clock gate in a multiplier band midway between bumps.
+     - serious
+     - Separate limits at clock cells (1.3% from the top, 0.7% in the tile, at
+       1.25 times the load) and a script that adds both levels at every clock
+       cell.
+     - clock-cell drop of both levels on the power-virus IR results, ``runs/``
+   * - DR-8
+     - Read as one array, the 50 um bump pitch gives each rail half the bumps,
+       and the top's drop about doubles to some 2.6%.
+     - serious
+     - VDD and VSS alternate on one 50 um checkerboard, and each rail is fed
+       only at its own bumps.
+     - the top's sign-off IR per rail with the bump map as sources, ``runs/``
+   * - DR-9
+     - P = 5 at s = -2 gives 1 (residue 1), where the planned right-shift
+       formula predicted 0.
+     - minor
+     - r(A) = (r(P) - r(D)) x 2^-k mod m, with D the dropped bits.
+     - reference model self-test, ``test=arith`` (every k = 1 to 21 and past
+       256)
+   * - DR-10
+     - A tile that gated its own port register with a registered copy of hold
+       would capture beat n+9, ten beats for nine entries.
+     - minor
+     - Each notch register T2 masks ``bc_valid`` with its own hold register.
+       The tile has no hold input.
+     - ``test=replay`` (no replay buffer above 9 unverified beats),
+       ``model/dpa_pipeline.m``
+   * - DR-11
+     - A ``reg_clk`` reset 2 ns after ``reg_req`` rose cleared the held address
+       and data while the core sampled them, which wrote zero to address 0.
+     - minor
+     - The held address, write data and read data have no reset, and the
+       interface gives the outcome of an access that meets either reset.
+     - ``test=reset`` (each reset alone mid-access, access in the first cycle
+       after each reset)
+   * - DR-12
+     - With one weight block per lane, summing several blocks in one job gives
+       w times the sum of activations, not a longer dot product.
+     - minor
+     - A RUN block gives one 32-element dot product per lane, and ``carry``
+       continues the accumulators across a LOAD. 192 MACs a cycle are stated
+       for a RUN job.
+     - ``test=arith`` (carry over two RUN jobs with a LOAD between),
+       ``test=jobs``
+   * - R2-1
+     - A replaying tile, exempt from the array's freeze, ran ahead and sent
+       results for an output block that had no buffer yet.
+     - serious
+     - A replaying tile follows a freeze of its own, raised from the block
+       index of its next result.
+     - ``model/dpa_messages.m``, ``test=replay`` with ``res_ready`` toggling
+   * - R2-2
+     - A freeze and a failed verdict that start on one edge left T2 presenting
+       its frozen beat to the failing tile, which a freeze does not stop. The
+       tile captured the beat during the freeze and again when the broadcast
+       resumed, so it was accumulated twice.
+     - serious
+     - T2 masks ``bc_valid`` with its freeze register as well as with its hold
+       register.
+     - ``model/dpa_messages.m``, ``model/dpa_pipeline.m``, ``test=replay``
+   * - R2-3
+     - The clamped value written to the accumulator had no check of its own,
+       so a fault between the clamp and the register went through.
+     - serious
+     - A mod-3 check of the written value against the sum's residue, or the
+       rail's after a clamp, in the verdict (kind ``CLAMP``).
+     - ``test=replay`` (injection site 10), ``test=saturate``
+   * - R2-4
+     - With P a multiple of 7, a stage select that is wrong by an even
+       distance passes both aligner residues.
+     - serious
+     - Each stage's select, taken where it drives its multiplexers, is
+       compared with the second shift amount (kind ``SHIFT``).
+     - ``test=replay`` (injection sites 2 to 7), ``test=arith``
+   * - R2-5
+     - A core-only reset right after an acknowledged write restarted the
+       internal handshake while ``reg_req`` was still high, and the write was
+       executed a second time.
+     - serious
+     - The internal handshake completes independently of ``reg_req``,
+       ``reg_ack`` is held until ``reg_req`` falls, and an acknowledged access
+       is never issued again.
+     - ``test=reset``
