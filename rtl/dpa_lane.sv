@@ -454,6 +454,27 @@ module dpa_lane
 
   assign tree_error_next = ~one_hot_match(partial_sum_res3, one_hot(tree_pred_3));
 
+  // Second saturation decision of the aligner, from the length of |P| and the second shift amount. A left shift
+  // by s fits exactly when |P| < 2^(47-s), so a lane whose aligner saturated wrongly, or failed to, is caught.
+  logic [18:0] magnitude_3;
+  logic [4:0]  magnitude_length;
+  logic [6:0]  check_reach;
+  logic        aligned_sat_check_next;
+
+  assign magnitude_3 = partial_sum_3[18] ? 19'(-partial_sum_3) : partial_sum_3;
+
+  always_comb begin
+    magnitude_length = 5'd0;
+    for (int position = 0; position < 19; position++) begin
+      if (magnitude_3[position]) begin
+        magnitude_length = 5'(position + 1);
+      end
+    end
+  end
+
+  assign check_reach            = {1'b0, second_amount_3} + {2'b0, magnitude_length};
+  assign aligned_sat_check_next = second_left_3 & (magnitude_length != 5'd0) & (check_reach > 7'd47);
+
   // Stage 4 registers
   logic        stage_4_clk;
   logic [47:0] aligned_4;
@@ -463,6 +484,7 @@ module dpa_lane
   logic        right_beyond_4;
   logic        sign_4;
   logic        aligned_sat_4;
+  logic        aligned_sat_check_4;
   logic        tree_error_4;
   logic        shift_error_4;
   logic        exp_error_4;
@@ -483,7 +505,8 @@ module dpa_lane
     rotate7_4      <= rotate7_3;
     right_beyond_4 <= right_beyond_3;
     sign_4         <= partial_sum_3[18];
-    aligned_sat_4  <= aligned_sat_next;
+    aligned_sat_4       <= aligned_sat_next;
+    aligned_sat_check_4 <= aligned_sat_check_next;
     tree_error_4   <= tree_error_next;
     shift_error_4  <= select_error | shift_mismatch_3;
     exp_error_4    <= exp_error_3;
@@ -572,6 +595,8 @@ module dpa_lane
   logic [3:0][2:0] slice_res7_5;
   logic [1:0]      aligned_res3_5;
   logic [2:0]      aligned_res7_5;
+  logic            aligned_sat_5;
+  logic            aligned_sat_check_5;
   logic            tree_error_5;
   logic            shift_error_5;
   logic            exp_error_5;
@@ -587,7 +612,9 @@ module dpa_lane
     slice_res3_5   <= slice_res3;
     slice_res7_5   <= slice_res7;
     aligned_res3_5 <= aligned_res3_4;
-    aligned_res7_5 <= aligned_res7;
+    aligned_res7_5      <= aligned_res7;
+    aligned_sat_5       <= aligned_sat_4;
+    aligned_sat_check_5 <= aligned_sat_check_4;
     tree_error_5   <= tree_error_4;
     shift_error_5  <= shift_error_4;
     exp_error_5    <= exp_error_4;
@@ -648,7 +675,7 @@ module dpa_lane
   assign failed[ERR_SHIFT]      = shift_error_5;
   assign failed[ERR_ADD]        = ~one_hot_match(sum_actual3, one_hot(sum_res_5));
   assign failed[ERR_CLAMP]      = ~clamp_ok;
-  assign failed[ERR_OVERFLOW]   = clamp_decision_5 != check_decision_5;
+  assign failed[ERR_OVERFLOW]   = (clamp_decision_5 != check_decision_5) | (aligned_sat_5 != aligned_sat_check_5);
   assign failed[ERR_EXP_PARITY] = exp_error_5;
 
   always_comb begin
