@@ -315,7 +315,8 @@ Residues are taken of the signed value, r_m(x) = x mod m in 0 to m - 1.
      - ``SHIFT``
    * - overflow
      - the clamp's decision equals a second decision taken from the registered
-       sum
+       sum, and the aligner's saturation decision equals a second one taken
+       from the length of abs(P) and the second shift amount
      - ``OVERFLOW``
    * - exponents
      - parity of ea from the port and of ew from the weight buffer at the aligner
@@ -333,9 +334,11 @@ Residues are taken of the signed value, r_m(x) = x mod m in 0 to m - 1.
   fails a check, and the clamp is checked by its own residue and by the
   duplicated overflow decision, so a fault cannot hide behind the rail. After a
   clamp the predicted residue continues from the rail's.
-* The aligner's saturation decision is taken once, from P's sign run and the
-  first shift amount. A wrong decision that saturates a value that fits is not
-  seen by the residues, because the prediction is then the rail's as well.
+* The aligner's saturation decision is taken twice. The first comes from P's
+  sign run and the first shift amount, the second from the length of abs(P)
+  and the second shift amount, because a left shift by s fits exactly when
+  abs(P) < 2^(47 - s). The residues alone cannot see a wrong decision, since the
+  prediction then follows the rail as well.
 * Parity protects the weight buffer (byte parity, checked on every read), the
   replay buffer (checked on reissue), the tile port (``bc_par``) and the
   broadcast sideband (``bc_spar``). These errors are fatal, because the data
