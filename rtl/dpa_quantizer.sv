@@ -299,12 +299,21 @@ module dpa_quantizer #(
   );
 
   // CHECKS
+  // The checks start at the first reset, so that a random power-up state before it is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   for (genvar t = 0; t < 8; t++) begin : g_check
     logic [3:0] distance;
 
     assign distance = job_base + in_index[9*t + 5 +: 4] - base;
 
-    assert property (@(posedge clk) disable iff (rst) !in_valid[t] || distance < 4'd4)
+    assert property (@(posedge clk) disable iff (rst || !checks_armed) !in_valid[t] || distance < 4'd4)
       else $error("result for an output block with no buffer");
   end
 

@@ -116,10 +116,19 @@ module dpa_readout #(
   assign pending_next = (unread_next != 3'd0) | (|flight_next);
 
   // CHECKS
-  assert property (@(posedge tile_clk) disable iff (rst) !load || unread <= 3'd1)
+  // The checks start at the first reset, so that a random power-up state before it is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge tile_clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge tile_clk) disable iff (rst || !checks_armed) !load || unread <= 3'd1)
     else $error("readout register overwritten before the converter read it");
 
-  assert property (@(posedge tile_clk) disable iff (rst) flight[CONVERT_LATENCY-1] == converted_valid)
+  assert property (@(posedge tile_clk) disable iff (rst || !checks_armed) flight[CONVERT_LATENCY-1] == converted_valid)
     else $error("converter latency differs from CONVERT_LATENCY");
 
 endmodule

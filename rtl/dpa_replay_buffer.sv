@@ -147,10 +147,19 @@ module dpa_replay_buffer
                       | ~(^{1'b0, read_lane, read_word, read_first, read_last, read_inject, read_spar});
 
   // CHECKS
-  assert property (@(posedge tile_clk) disable iff (rst) !(push && !pop && count == 4'(DEPTH)))
+  // The checks start at the first reset, so that a random power-up state before it is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge tile_clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge tile_clk) disable iff (rst || !checks_armed) !(push && !pop && count == 4'(DEPTH)))
     else $error("replay buffer holds more than %0d unverified beats", DEPTH);
 
-  assert property (@(posedge tile_clk) disable iff (rst) !(pop && count == 4'd0))
+  assert property (@(posedge tile_clk) disable iff (rst || !checks_armed) !(pop && count == 4'd0))
     else $error("replay buffer released an empty entry");
 
 endmodule

@@ -341,10 +341,19 @@ module dpa_tile
   end
 
   // CHECKS
-  assert property (@(posedge tile_clk) disable iff (rst) done_valid == {LANES{done_valid[0]}})
+  // The checks start at the first reset, so that a random power-up state before it is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge tile_clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge tile_clk) disable iff (rst || !checks_armed) done_valid == {LANES{done_valid[0]}})
     else $error("lanes out of step");
 
-  assert property (@(posedge tile_clk) disable iff (rst) !(bc_valid && rpl_req && $past(rpl_req)))
+  assert property (@(posedge tile_clk) disable iff (rst || !checks_armed) !(bc_valid && rpl_req && $past(rpl_req)))
     else $error("beat presented more than one edge after rpl_req rose");
 
 endmodule

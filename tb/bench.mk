@@ -1,0 +1,49 @@
+# TESTBENCH
+BENCH_DIR     := build/bench
+BENCH_THREADS := 4
+BENCH_PERIOD  := 0.889
+BENCH_RTL     := rtl/dpa_pkg.sv $(filter-out rtl/dpa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BENCH_FILES   := tb/dpa_reference_pkg.sv tb/rufiji_dpa_tb.sv
+BENCH_RUNS    := test=arith test=random+seed=1 test=random+seed=2 test=workload test=replay \
+                 test=fatal test=jobs test=saturate test=reset
+
+# The clock gate wrapper instantiates a library cell, so the bench builds with a behavioural model of it.
+define BENCH_CELLS
+module ICGx2_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
+  reg enable;
+  always @(CLK or ENA or SE) if (!CLK) enable = ENA | SE;
+  assign GCLK = CLK & enable;
+endmodule
+endef
+export BENCH_CELLS
+
+$(BENCH_DIR)/cells.sv:
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' "$$BENCH_CELLS" > $@
+
+$(BENCH_DIR)/obj/bench: $(BENCH_RTL) $(BENCH_FILES) $(BENCH_DIR)/cells.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(BENCH_THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module rufiji_dpa_tb --Mdir $(BENCH_DIR)/obj -o bench \
+	  $(BENCH_RTL) $(BENCH_DIR)/cells.sv $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1; }
+
+# Each run passes only when its last line before the simulator's report is BENCH PASS.
+.PHONY: bench
+bench: $(BENCH_DIR)/obj/bench
+	@failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  name=$$(echo $$run | tr '+' ','); \
+	  log=$(BENCH_DIR)/run.$$name.log; \
+	  $(BENCH_DIR)/obj/bench +verilator+seed+1 $$(echo +$$run | sed 's/+/ +/g') +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	  verdict=$$(grep -v -e '^- ' -e '^FIGURE ' -e '^ *$$' $$log | tail -n 1); \
+	  seconds=$$(sed -n 's/.*walltime \([0-9.]*\) s.*/\1/p' $$log); \
+	  if [ "$$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "PASS $$name ($${seconds:-?} s)"; \
+	  else \
+	    echo "FAIL $$name ($${seconds:-?} s): $$(grep -m 1 'BENCH FAIL' $$log || echo "$$verdict")"; \
+	    failed=1; \
+	  fi; \
+	  grep '^FIGURE ' $$log || true; \
+	done; \
+	exit $$failed

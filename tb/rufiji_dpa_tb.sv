@@ -1,0 +1,1928 @@
+module rufiji_dpa_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import dpa_reference_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [7:0] ADDR_ID        = 8'h00;
+  localparam logic [7:0] ADDR_JOB       = 8'h01;
+  localparam logic [7:0] ADDR_STATUS    = 8'h02;
+  localparam logic [7:0] ADDR_ERR       = 8'h03;
+  localparam logic [7:0] ADDR_ERR_FIRST = 8'h04;
+  localparam logic [7:0] ADDR_ERR_LAST  = 8'h05;
+  localparam logic [7:0] ADDR_INJECT    = 8'h06;
+  localparam logic [7:0] ADDR_SAT       = 8'h07;
+  localparam logic [7:0] ADDR_RPL_COUNT = 8'h08;
+  localparam logic [7:0] ADDR_JOBS_DONE = 8'h10;
+  localparam logic [31:0] ID_VALUE      = 32'h5244_0803;
+
+  // ERROR KINDS
+  localparam int KIND_TREE          = 1;
+  localparam int KIND_ALIGN3        = 2;
+  localparam int KIND_ALIGN7        = 3;
+  localparam int KIND_SHIFT         = 4;
+  localparam int KIND_ADD           = 5;
+  localparam int KIND_CLAMP         = 6;
+  localparam int KIND_OVERFLOW      = 7;
+  localparam int KIND_EXP_PARITY    = 8;
+  localparam int KIND_WEIGHT_PARITY = 9;
+  localparam int KIND_REPLAY_PARITY = 10;
+  localparam int KIND_PORT_PARITY   = 11;
+  localparam int KIND_REPLAY_LIMIT  = 12;
+
+  localparam int LOAD_BEATS = TILES * LANES * WORDS;
+  localparam int UNLIMITED = 32'h7FFF_FFFF;
+  localparam int REG_TIMEOUT = 100;   // reg_clk cycles for one handshake phase
+
+  // PORTS
+  logic         clk;
+  logic         rst_n;
+  logic         reg_clk;
+  logic         reg_rst_n;
+  logic         op_valid;
+  logic         op_ready;
+  logic [63:0]  op_data;
+  logic [7:0]   op_exp;
+  logic [8:0]   op_par;
+  logic         res_valid;
+  logic         res_ready;
+  logic [255:0] res_data;
+  logic [7:0]   res_exp;
+  logic         reg_req;
+  logic         reg_we;
+  logic [7:0]   reg_addr;
+  logic [31:0]  reg_wdata;
+  logic         reg_ack;
+  logic [31:0]  reg_rdata;
+  logic         scan_en;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+
+  rufiji_dpa dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .reg_clk   (reg_clk),
+    .reg_rst_n (reg_rst_n),
+    .op_valid  (op_valid),
+    .op_ready  (op_ready),
+    .op_data   (op_data),
+    .op_exp    (op_exp),
+    .op_par    (op_par),
+    .res_valid (res_valid),
+    .res_ready (res_ready),
+    .res_data  (res_data),
+    .res_exp   (res_exp),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // VERDICT
+  string test_name;
+  longint cycle;
+  bit failed;
+
+  // The simulation ends with the current time step, so the calling process may run on until then.
+  function automatic void fail(input string reason);
+    if (!failed) begin
+      $display("BENCH FAIL %s (test %s, cycle %0d, %0t)", reason, test_name, cycle, $realtime);
+    end
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // CLOCKS
+  real period_ns;
+  real clk_high_ns;
+  real clk_low_ns;
+
+  initial begin
+    period_ns = 0.889;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
+    clk_low_ns = period_ns - clk_high_ns;
+    clk = 1'b0;
+    #(0.3);
+    forever begin
+      clk = 1'b1;
+      #(clk_high_ns);
+      clk = 1'b0;
+      #(clk_low_ns);
+    end
+  end
+
+  // The register clock starts at an odd phase so that its edges walk across the core clock's.
+  initial begin
+    reg_clk = 1'b0;
+    #(1.237);
+    forever begin
+      reg_clk = 1'b1;
+      #(2.5);
+      reg_clk = 1'b0;
+      #(2.5);
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // RANDOM STREAMS
+  longint unsigned stimulus_state;
+  longint unsigned valid_state;
+  longint unsigned ready_state;
+
+  function automatic longint unsigned xorshift(input longint unsigned state);
+    longint unsigned next;
+    next = state ^ (state << 13);
+    next = next ^ (next >> 7);
+    next = next ^ (next << 17);
+    return next;
+  endfunction
+
+  function automatic logic [31:0] random_word();
+    stimulus_state = xorshift(stimulus_state);
+    return stimulus_state[63:32];
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  function automatic int valid_percent_draw();
+    valid_state = xorshift(valid_state);
+    return int'(valid_state[63:32] % 32'd100);
+  endfunction
+
+  function automatic int ready_percent_draw();
+    ready_state = xorshift(ready_state);
+    return int'(ready_state[63:32] % 32'd100);
+  endfunction
+
+  // JOB WORDS
+  function automatic logic [31:0] run_job(input int ref_exp, input int blocks, input bit carry);
+    return {16'(blocks), 5'd0, 9'(ref_exp), carry, 1'b0};
+  endfunction
+
+  function automatic logic [31:0] load_job();
+    return 32'd1;
+  endfunction
+
+  function automatic logic [31:0] inject_word(input int tile, input int lane, input int site, input bit persistent);
+    return {16'd0, 4'(site), 2'd0, 2'(lane), 1'b0, 3'(tile), 2'd0, persistent, 1'b1};
+  endfunction
+
+  function automatic logic [31:0] log_entry(input int kind, input int tile, input int lane);
+    return {1'b1, 19'd0, 4'(kind), 1'b0, 3'(tile), 2'd0, 2'(lane)};
+  endfunction
+
+  // REFERENCE MODEL
+  typedef struct {
+    bit load;
+    bit carry;
+    int ref_exp;
+    int blocks;
+    int beats;
+    int taken;
+  } job_t;
+
+  typedef logic [80:0] beat_t;   // {op_par, op_exp, op_data}
+
+  logic [63:0]  model_weight [TILES][LANES][WORDS];
+  logic [7:0]   model_weight_exp [TILES][LANES];
+  longint       model_acc [TILES][LANES];
+  bit           model_sat [TILES][LANES];
+  bit           model_carry_open;
+  logic [7:0]   model_sat_tiles;
+  int           model_jobs_done;
+  longint       model_last_job_end;
+  bit           model_last_job_load;
+  job_t         model_jobs [$];
+  logic [31:0]  model_results [$];
+  logic [263:0] expected_blocks [$];
+
+  function automatic void model_clear();
+    model_jobs.delete();
+    model_results.delete();
+    expected_blocks.delete();
+    model_carry_open = 1'b0;
+    model_sat_tiles = '0;
+    model_jobs_done = 0;
+    model_last_job_end = -100;
+    for (int t = 0; t < TILES; t++) begin
+      for (int l = 0; l < LANES; l++) begin
+        model_acc[t][l] = 0;
+        model_sat[t][l] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void model_add_job(input logic [31:0] word);
+    job_t job;
+    job.load = word[0];
+    job.carry = word[1];
+    job.ref_exp = int'(word[10:2]);
+    job.blocks = int'(word[31:16]);
+    job.beats = job.load ? LOAD_BEATS : 4 * job.blocks;
+    job.taken = 0;
+    model_jobs.push_back(job);
+  endfunction
+
+  function automatic int model_beats_left();
+    int left;
+    left = 0;
+    foreach (model_jobs[i]) begin
+      left += model_jobs[i].beats - model_jobs[i].taken;
+    end
+    return left;
+  endfunction
+
+  function automatic void model_retire_empty();
+    while (model_jobs.size() != 0 && model_jobs[0].taken == model_jobs[0].beats) begin
+      model_jobs.pop_front();
+      model_jobs_done++;
+    end
+  endfunction
+
+  function automatic void model_pack(input bit pad);
+    logic [31:0] results [BLOCK_RESULTS];
+    while (model_results.size() >= BLOCK_RESULTS || (pad && model_results.size() != 0)) begin
+      for (int j = 0; j < BLOCK_RESULTS; j++) begin
+        results[j] = model_results.size() != 0 ? model_results.pop_front() : 32'd0;
+      end
+      expected_blocks.push_back(quantize(results));
+    end
+  endfunction
+
+  function automatic void model_take_beat(input beat_t beat);
+    job_t job;
+    logic [63:0] data;
+    logic [7:0] exponent;
+    int index;
+    int block;
+    int word;
+    int partial;
+    int shift;
+    longint aligned;
+    bit align_saturated;
+    bit sum_saturated;
+    data = beat[63:0];
+    exponent = beat[71:64];
+    model_retire_empty();
+    if (model_jobs.size() == 0) begin
+      fail("an operand beat was taken while no job had beats left");
+      return;
+    end
+    job = model_jobs[0];
+    index = job.taken;
+
+    // A job's first beat waits until the job before has drained. That takes at least the broadcast
+    // to the tile ports after a LOAD and the verdict pipeline as well after a RUN.
+    if (index == 0 && cycle - model_last_job_end < (model_last_job_load ? 4 : 10)) begin
+      fail($sformatf("a job's first beat was taken %0d cycles after the last beat of the job before",
+                     cycle - model_last_job_end));
+    end
+
+    if (job.load) begin
+      model_weight[index / 12][(index / 4) % LANES][index % 4] = data;
+      if (index % 4 == 0) begin
+        model_weight_exp[index / 12][(index / 4) % LANES] = exponent;
+      end
+    end else begin
+      block = index / 4;
+      word = index % 4;
+      if (word == 0 && !(block == 0 && model_carry_open)) begin
+        for (int t = 0; t < TILES; t++) begin
+          for (int l = 0; l < LANES; l++) begin
+            model_acc[t][l] = 0;
+            model_sat[t][l] = 1'b0;
+          end
+        end
+      end
+      if (word == 0) begin
+        model_carry_open = 1'b0;
+      end
+      for (int t = 0; t < TILES; t++) begin
+        for (int l = 0; l < LANES; l++) begin
+          partial = partial_sum(data, model_weight[t][l][word]);
+          shift = int'(exponent) + int'(model_weight_exp[t][l]) - job.ref_exp;
+          aligned = align(partial, shift, align_saturated);
+          model_acc[t][l] = accumulate(model_acc[t][l], aligned, sum_saturated);
+          model_sat[t][l] = model_sat[t][l] | align_saturated | sum_saturated;
+        end
+      end
+      if (word == 3 && block < job.blocks - int'(job.carry)) begin
+        for (int t = 0; t < TILES; t++) begin
+          for (int l = 0; l < LANES; l++) begin
+            model_results.push_back(to_fp32(model_acc[t][l], job.ref_exp));
+            if (model_sat[t][l]) begin
+              model_sat_tiles[t] = 1'b1;
+            end
+          end
+        end
+        model_pack(1'b0);
+      end
+    end
+
+    job.taken++;
+    model_jobs[0] = job;
+    if (job.taken == job.beats) begin
+      if (!job.load) begin
+        model_pack(1'b1);
+        model_carry_open = job.carry;
+      end
+      model_jobs.pop_front();
+      model_jobs_done++;
+      model_last_job_end = cycle;
+      model_last_job_load = job.load;
+    end
+  endfunction
+
+  // OPERAND DRIVER
+  beat_t   beat_queue [$];
+  longint  beats_taken;
+  longint  beat_limit;
+  int      valid_percent;
+  int      blocked_cycles;
+  bit      ready_seen;
+  longint  accept_cycle [$];
+  realtime accept_time [$];
+  bit      record_accepts;
+
+  initial begin
+    op_valid = 1'b0;
+    op_data = '0;
+    op_exp = '0;
+    op_par = '0;
+  end
+
+  always @(posedge clk) begin
+    if (op_ready) begin
+      ready_seen <= 1'b1;
+    end
+    if (op_valid && op_ready) begin
+      if (beat_queue.size() == 0) begin
+        fail("operand handshake with an empty beat queue");
+      end
+      if (beat_parity(beat_queue[0][63:0], beat_queue[0][71:64]) == beat_queue[0][80:72]) begin
+        model_take_beat(beat_queue[0]);
+      end
+      void'(beat_queue.pop_front());
+      beats_taken = beats_taken + 1;
+      if (record_accepts) begin
+        accept_cycle.push_back(cycle);
+        accept_time.push_back($realtime);
+      end
+    end
+    if (op_valid && !op_ready) begin
+      blocked_cycles <= blocked_cycles + 1;
+    end else begin
+      blocked_cycles <= 0;
+    end
+    if (beat_queue.size() != 0 && beats_taken < beat_limit && valid_percent_draw() < valid_percent) begin
+      op_valid <= 1'b1;
+      {op_par, op_exp, op_data} <= beat_queue[0];
+    end else begin
+      op_valid <= 1'b0;
+    end
+  end
+
+  // first beat after reset
+  longint first_accept_cycle;
+  bit     first_accept_armed;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      first_accept_armed <= 1'b1;
+    end else if (first_accept_armed && op_valid && op_ready) begin
+      first_accept_cycle <= cycle;
+      first_accept_armed <= 1'b0;
+    end
+  end
+
+  // RESULT MONITOR
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM, READY_LIMIT} ready_mode_t;
+
+  ready_mode_t  ready_mode;
+  int           ready_percent;
+  longint       ready_limit;   // READY_LIMIT takes blocks until this many have been received
+  longint       blocks_received;
+  bit           compare_to_vectors;
+  logic [263:0] vector_expected [$];
+  bit           held_valid;
+  logic [263:0] held_block;
+
+  initial begin
+    res_ready = 1'b0;
+  end
+
+  function automatic string block_difference(input logic [263:0] expected, input logic [263:0] actual);
+    string text;
+    int shown;
+    text = $sformatf("exp %0d/%0d", expected[263:256], actual[263:256]);
+    shown = 0;
+    for (int j = 0; j < 32; j++) begin
+      if (expected[8*j +: 8] != actual[8*j +: 8] && shown < 6) begin
+        text = {text, $sformatf(", element %0d %0d/%0d", j, $signed(expected[8*j +: 8]), $signed(actual[8*j +: 8]))};
+        shown++;
+      end
+    end
+    return text;
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n && held_valid && !(res_valid && {res_exp, res_data} == held_block)) begin
+      fail("res_valid fell or res_data changed before the block was taken");
+    end
+    held_valid <= rst_n && res_valid && !res_ready;
+    held_block <= {res_exp, res_data};
+
+    if (rst_n && res_valid && res_ready) begin
+      if (compare_to_vectors) begin
+        if (vector_expected.size() == 0) begin
+          fail($sformatf("output block %0d is beyond the vector file", blocks_received));
+        end else if (vector_expected[0] != {res_exp, res_data}) begin
+          fail($sformatf("output block %0d differs from the vectors (expected/actual %s)",
+                         blocks_received, block_difference(vector_expected[0], {res_exp, res_data})));
+        end else if (expected_blocks.size() == 0 || expected_blocks[0] != vector_expected[0]) begin
+          fail($sformatf("reference model disagrees with the vectors at output block %0d", blocks_received));
+        end
+        void'(vector_expected.pop_front());
+      end else if (expected_blocks.size() == 0) begin
+        fail($sformatf("unexpected output block %0d (exp %0d)", blocks_received, res_exp));
+      end else if (expected_blocks[0] != {res_exp, res_data}) begin
+        $display("expected %h", expected_blocks[0]);
+        $display("actual   %h", {res_exp, res_data});
+        fail($sformatf("output block %0d mismatch (expected/actual %s)",
+                       blocks_received, block_difference(expected_blocks[0], {res_exp, res_data})));
+      end
+      if (expected_blocks.size() != 0) begin
+        void'(expected_blocks.pop_front());
+      end
+      blocks_received = blocks_received + 1;
+    end
+
+    case (ready_mode)
+      READY_HIGH: res_ready <= 1'b1;
+      READY_LOW: res_ready <= 1'b0;
+      READY_LIMIT: res_ready <= blocks_received < ready_limit;
+      default: res_ready <= ready_percent_draw() < ready_percent;
+    endcase
+  end
+
+  // RESET CHECKS
+  // op_ready and res_valid must be low while rst_n is low and on the two edges after its release.
+  logic [1:0] core_reset_history;
+
+  always @(posedge clk) begin
+    core_reset_history <= {core_reset_history[0], !rst_n};
+    if (cycle > 3 && (!rst_n || core_reset_history != 2'b00)) begin
+      if (op_ready) begin
+        fail("op_ready high while the core is in reset or on the first edge after it");
+      end
+      if (res_valid) begin
+        fail("res_valid high while the core is in reset or on the first edge after it");
+      end
+    end
+  end
+
+  // scan outputs held low
+  always @(posedge clk) begin
+    if (cycle > 3 && scan_out != '0) begin
+      fail($sformatf("scan_out 0x%05h is not low", scan_out));
+    end
+  end
+
+  // REGISTER PORT CHECKS
+  logic        previous_req;
+  logic        previous_ack;
+  logic [31:0] previous_rdata;
+  bit          reg_reset_seen;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      if (reg_reset_seen && reg_ack) begin
+        fail("reg_ack high while reg_rst_n is low");
+      end
+      reg_reset_seen <= 1'b1;
+    end else begin
+      reg_reset_seen <= 1'b0;
+      if (reg_ack && !previous_ack && !previous_req) begin
+        fail("reg_ack rose without reg_req");
+      end
+      if (!reg_ack && previous_ack && previous_req && reg_req) begin
+        fail("reg_ack fell while reg_req was still high");
+      end
+      if (reg_ack && previous_ack && reg_rdata != previous_rdata) begin
+        fail("reg_rdata changed while reg_ack was high");
+      end
+    end
+    previous_req <= reg_req;
+    previous_ack <= reg_ack;
+    previous_rdata <= reg_rdata;
+  end
+
+  // REGISTER ACCESS
+  bit reg_busy;
+
+  initial begin
+    reg_req = 1'b0;
+    reg_we = 1'b0;
+    reg_addr = '0;
+    reg_wdata = '0;
+  end
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    int waited;
+    while (reg_busy) begin
+      @(posedge reg_clk);
+    end
+    reg_busy = 1'b1;
+    @(posedge reg_clk);
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        fail($sformatf("no reg_ack for the access to 0x%02h", address));
+      end
+    end while (!reg_ack);
+    read_data = reg_rdata;
+    reg_req <= 1'b0;
+
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        fail($sformatf("reg_ack stayed high after the access to 0x%02h", address));
+      end
+    end while (reg_ack);
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'd0, data);
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, address, value, expected));
+    end
+  endtask
+
+  // WAITING
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_beats(input longint target, input int limit);
+    longint start;
+    start = cycle;
+    while (beats_taken < target) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("timeout: %0d of %0d beats taken", beats_taken, target));
+      end
+    end
+  endtask
+
+  // Returns when the beat count reaches target or the stream has been refused for a while.
+  task automatic wait_beats_or_blocked(input longint target, input int blocked, input int limit);
+    longint start;
+    start = cycle;
+    while (beats_taken < target && blocked_cycles < blocked) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("timeout: %0d of %0d beats taken, stream not blocked", beats_taken, target));
+      end
+    end
+  endtask
+
+  task automatic wait_status_idle(input int limit);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      if (cycle - start > limit) begin
+        fail($sformatf("timeout: STATUS 0x%08h does not return to idle", status));
+      end
+    end while (status[1:0] != 2'b00);
+  endtask
+
+  // Every beat handed over, every expected block received and the job register idle.
+  task automatic wait_drained(input int limit);
+    longint start;
+    start = cycle;
+    while (beat_queue.size() != 0 || model_beats_left() != 0 || expected_blocks.size() != 0
+           || vector_expected.size() != 0) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("timeout: %0d beats queued, %0d beats owed, %0d output blocks outstanding",
+                       beat_queue.size(), model_beats_left(), expected_blocks.size() + vector_expected.size()));
+      end
+    end
+    model_retire_empty();
+    wait_status_idle(limit);
+  endtask
+
+  // STIMULUS
+  function automatic beat_t make_beat(input logic [63:0] data, input logic [7:0] exponent);
+    return {beat_parity(data, exponent), exponent, data};
+  endfunction
+
+  function automatic logic [63:0] random_data(input int style);
+    logic [63:0] data;
+    int choice;
+    for (int i = 0; i < 8; i++) begin
+      choice = random_range(0, 15);
+      case (style)
+        0: data[8*i +: 8] = 8'(random_word());
+        1: data[8*i +: 8] = 8'(random_range(-3, 3));
+        default: begin
+          if (choice < 3) begin
+            data[8*i +: 8] = 8'h80;
+          end else if (choice < 5) begin
+            data[8*i +: 8] = 8'h7F;
+          end else if (choice < 7) begin
+            data[8*i +: 8] = 8'h00;
+          end else if (choice < 9) begin
+            data[8*i +: 8] = 8'(random_range(-2, 2));
+          end else begin
+            data[8*i +: 8] = 8'(random_word());
+          end
+        end
+      endcase
+    end
+    return data;
+  endfunction
+
+  task automatic submit_job(input logic [31:0] word);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      if (cycle - start > 20000) begin
+        fail("timeout: the job queue stays occupied");
+      end
+    end while (status[1]);
+    model_add_job(word);
+    reg_write(ADDR_JOB, word);
+  endtask
+
+  // LOAD with weight exponents drawn from exp_low to exp_low + exp_span.
+  task automatic submit_load(input int exp_low, input int exp_span, input int style);
+    logic [7:0] exponent;
+
+    // carry, ref_exp and blocks of a LOAD job are ignored
+    submit_job(style == 2 ? load_job() | (random_word() & 32'hFFFF_07FE) : load_job());
+    for (int i = 0; i < LOAD_BEATS; i++) begin
+      exponent = i % 4 == 0 ? 8'(random_range(exp_low, exp_low + exp_span)) : 8'(random_word());
+      beat_queue.push_back(make_beat(random_data(style), exponent));
+    end
+  endtask
+
+  task automatic submit_load_words(input logic [63:0] words [TILES][LANES][WORDS], input logic [7:0] exponents [TILES][LANES]);
+    submit_job(load_job());
+    for (int t = 0; t < TILES; t++) begin
+      for (int l = 0; l < LANES; l++) begin
+        for (int w = 0; w < WORDS; w++) begin
+          beat_queue.push_back(make_beat(words[t][l][w], w == 0 ? exponents[t][l] : 8'(random_word())));
+        end
+      end
+    end
+  endtask
+
+  // RUN with activation exponents drawn from exp_low to exp_low + exp_span, a new one every beat.
+  task automatic submit_run(input int ref_exp, input int blocks, input bit carry,
+                            input int exp_low, input int exp_span, input int style);
+    submit_job(run_job(ref_exp, blocks, carry));
+    for (int i = 0; i < 4 * blocks; i++) begin
+      beat_queue.push_back(make_beat(random_data(style), 8'(random_range(exp_low, exp_low + exp_span))));
+    end
+  endtask
+
+  // START-UP AND RESET
+  task automatic flush_bench();
+    beat_queue.delete();
+    vector_expected.delete();
+    model_clear();
+    beat_limit = UNLIMITED;
+  endtask
+
+  task automatic check_reset_registers(input string when);
+    expect_register(ADDR_ID, ID_VALUE, when);
+    expect_register(ADDR_JOB, 32'd0, when);
+    expect_register(ADDR_STATUS, 32'd0, when);
+    expect_register(ADDR_ERR, 32'd0, when);
+    expect_register(ADDR_ERR_FIRST, 32'd0, when);
+    expect_register(ADDR_ERR_LAST, 32'd0, when);
+    expect_register(ADDR_INJECT, 32'd0, when);
+    expect_register(ADDR_SAT, 32'd0, when);
+    for (int t = 0; t < TILES; t++) begin
+      expect_register(ADDR_RPL_COUNT + 8'(t), 32'd0, when);
+    end
+    expect_register(ADDR_JOBS_DONE, 32'd0, when);
+    expect_register(8'h11, 32'd0, {when, ", unmapped address"});
+    expect_register(8'hFF, 32'd0, {when, ", unmapped address"});
+  endtask
+
+  // Asserts rst_n between clock edges, holds it for a number of cycles and releases it between edges.
+  task automatic core_reset(input int low_cycles);
+    @(posedge clk);
+    #(0.31);
+    rst_n = 1'b0;
+    flush_bench();
+    wait_cycles(low_cycles);
+    #(0.27);
+    rst_n = 1'b1;
+    expected_rpl_clear();
+  endtask
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    ready_mode = READY_HIGH;
+    valid_percent = 100;
+    flush_bench();
+    #(23.0);
+    reg_rst_n = 1'b1;
+    #(7.1);
+    rst_n = 1'b1;
+    wait_cycles(4);
+  endtask
+
+  // REPLAY BOOKKEEPING
+  int expected_rpl [TILES];
+
+  function automatic void expected_rpl_clear();
+    for (int t = 0; t < TILES; t++) begin
+      expected_rpl[t] = 0;
+    end
+  endfunction
+
+  task automatic check_replay_counts(input string what);
+    for (int t = 0; t < TILES; t++) begin
+      expect_register(ADDR_RPL_COUNT + 8'(t), 32'(expected_rpl[t]), $sformatf("%s, RPL_COUNT%0d", what, t));
+    end
+  endtask
+
+  // The counts add up, so a count on another tile still shows at the next full check.
+  task automatic check_replay_count(input int tile, input string what);
+    expect_register(ADDR_RPL_COUNT + 8'(tile), 32'(expected_rpl[tile]), $sformatf("%s, RPL_COUNT%0d", what, tile));
+  endtask
+
+  int shift_kind;   // exact kind of a shift fault on a crafted beat, 0 where the data leaves it open
+
+  function automatic bit kind_matches_site(input int site, input int kind);
+    case (site)
+      0, 1: return kind == KIND_TREE;
+      2, 3, 4, 5, 6, 7: return shift_kind != 0 ? kind == shift_kind : kind >= KIND_ALIGN3 && kind <= KIND_SHIFT;
+      8: return kind == KIND_SHIFT;
+      9: return kind == KIND_ADD;
+      10: return kind == KIND_CLAMP;
+      11: return kind == KIND_OVERFLOW;
+      12: return kind == KIND_EXP_PARITY;
+      13: return kind == KIND_WEIGHT_PARITY;
+      14: return kind == KIND_REPLAY_PARITY;
+      default: return kind == KIND_PORT_PARITY;
+    endcase
+  endfunction
+
+  task automatic check_log_entry(input logic [7:0] address, input int site, input int tile, input int lane,
+                                 input bit check_lane, input string what);
+    logic [31:0] entry;
+    reg_read(address, entry);
+    if (!entry[31] || !kind_matches_site(site, int'(entry[11:8])) || entry[6:4] != 3'(tile)
+        || (check_lane && entry[1:0] != 2'(lane))) begin
+      fail($sformatf("%s: %s reads 0x%08h, expected site %0d's kind for tile %0d lane %0d",
+                     what, address == ADDR_ERR_FIRST ? "ERR_FIRST" : "ERR_LAST", entry, site, tile, lane));
+    end
+  endtask
+
+  bit log_clear_checked;
+
+  task automatic clear_error_log(input string what);
+    reg_write(ADDR_ERR, 32'hF);
+    if (!log_clear_checked) begin
+      expect_register(ADDR_ERR_FIRST, 32'd0, {what, ", ERR_FIRST after clearing"});
+      expect_register(ADDR_ERR_LAST, 32'd0, {what, ", ERR_LAST after clearing"});
+      log_clear_checked = 1'b1;
+    end
+  endtask
+
+  task automatic arm_injection(input int tile, input int lane, input int site, input bit persistent);
+    reg_write(ADDR_INJECT, inject_word(tile, lane, site, persistent));
+  endtask
+
+  task automatic check_injection_spent(input string what);
+    logic [31:0] inject;
+    reg_read(ADDR_INJECT, inject);
+    if (inject[0]) begin
+      fail($sformatf("%s: INJECT still armed (0x%08h)", what, inject));
+    end
+  endtask
+
+  // Holds the stream back from beat `position` on, and returns once the beats before it are taken
+  // or the stream has stalled.
+  task automatic pause_before(input longint position, input int limit);
+    beat_limit = position;
+    wait_beats_or_blocked(position, 200, limit);
+    wait_cycles(12);
+  endtask
+
+  task automatic resume_stream();
+    beat_limit = UNLIMITED;
+  endtask
+
+  // Beats for shift faults: the faulted lane gets s = 0 or 1 and P = a x w for one weight byte w.
+  // With a = 21 a shift by any wrong amount keeps both residues, so only the select comparison sees it.
+  // With P prime to 3 and 7 a wrong select of stage 0 shows mod 3 and one of stages 1 to 5 mod 7.
+  localparam int SHIFT_BLIND = 1;
+  localparam int SHIFT_VISIBLE = 2;
+
+  function automatic beat_t shift_beat(input int tile, input int lane, input int word, input int ref_exp,
+                                       input int style, output bit found);
+    logic [63:0] data;
+    int weight;
+    found = 1'b0;
+    data = '0;
+    for (int i = 0; i < 8 && !found; i++) begin
+      weight = int'($signed(model_weight[tile][lane][word][8*i +: 8]));
+      if (style == SHIFT_BLIND && weight != 0) begin
+        data[8*i +: 8] = 8'd21;
+        found = 1'b1;
+      end else if (style == SHIFT_VISIBLE && weight % 3 != 0 && weight % 7 != 0) begin
+        data[8*i +: 8] = 8'd1;
+        found = 1'b1;
+      end
+    end
+    return make_beat(data, 8'(ref_exp - int'(model_weight_exp[tile][lane]) + random_range(0, 1)));
+  endfunction
+
+  // One-shot injection on one beat of a RUN job, with the error log and replay counts checked afterwards.
+  task automatic replay_case(input int blocks, input int position, input int tile, input int lane, input int site,
+                             input ready_mode_t mode, input int style, input string what);
+    longint base;
+    int ref_exp;
+    bit found;
+    base = beats_taken;
+    ready_mode = mode;
+    ready_percent = 50;
+    beat_limit = base + position;
+    ref_exp = 250 + random_range(0, 8);
+    submit_run(ref_exp, blocks, 1'b0, 120, 12, 0);
+    shift_kind = 0;
+    if (style != 0) begin
+      beat_queue[position] = shift_beat(tile, lane, position % 4, ref_exp, style, found);
+      if (found && style == SHIFT_BLIND) begin
+        shift_kind = KIND_SHIFT;
+      end else if (found) begin
+        shift_kind = site == 2 ? KIND_ALIGN3 : KIND_ALIGN7;
+      end
+    end
+    pause_before(base + position, 4000);
+    arm_injection(tile, lane, site, 1'b0);
+    resume_stream();
+    expected_rpl[tile]++;
+    wait_drained(20000);
+    check_injection_spent(what);
+    check_replay_count(tile, what);
+    check_log_entry(ADDR_ERR_FIRST, site, tile, lane, 1'b1, what);
+    check_log_entry(ADDR_ERR_LAST, site, tile, lane, 1'b1, what);
+    expect_register(ADDR_ERR, 32'h1, {what, ", ERR"});
+    clear_error_log(what);
+    shift_kind = 0;
+  endtask
+
+  // TEST: DIRECTED VECTORS
+  logic [31:0]  vector_jobs [0:4095];
+  logic [83:0]  vector_beats [0:65535];
+  logic [263:0] vector_results [0:16383];
+  logic [31:0]  vector_sat [0:4095];
+
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic test_arith();
+    int job_count;
+    int beat_count;
+    int result_count;
+    int next_beat;
+    int beats;
+    logic [31:0] word;
+    if (!file_exists("tests/cases/arith_jobs.hex") || !file_exists("tests/cases/arith_beats.hex")
+        || !file_exists("tests/cases/arith_results.hex") || !file_exists("tests/cases/arith_status.hex")) begin
+      fail("tests/cases/arith_*.hex are missing");
+    end
+    $readmemh("tests/cases/arith_jobs.hex", vector_jobs);
+    $readmemh("tests/cases/arith_beats.hex", vector_beats);
+    $readmemh("tests/cases/arith_results.hex", vector_results);
+    $readmemh("tests/cases/arith_status.hex", vector_sat);
+    job_count = int'(vector_jobs[0]);
+    beat_count = int'(vector_beats[0]);
+    result_count = int'(vector_results[0]);
+    if (job_count == 0 || job_count > 4095 || beat_count > 65535 || result_count > 16383
+        || vector_sat[0] != vector_jobs[0]) begin
+      fail($sformatf("vector counts out of range: %0d jobs, %0d beats, %0d blocks", job_count, beat_count, result_count));
+    end
+
+    beats = 0;
+    for (int i = 1; i <= job_count; i++) begin
+      beats += vector_jobs[i][0] ? LOAD_BEATS : 4 * int'(vector_jobs[i][31:16]);
+    end
+    if (beats != beat_count) begin
+      fail($sformatf("the jobs file asks for %0d beats, the beats file holds %0d", beats, beat_count));
+    end
+
+    start_up();
+    compare_to_vectors = 1'b1;
+    for (int k = 1; k <= result_count; k++) begin
+      vector_expected.push_back(vector_results[k]);
+    end
+    next_beat = 1;
+    for (int i = 1; i <= job_count; i++) begin
+      word = vector_jobs[i];
+      submit_job(word);
+      beats = word[0] ? LOAD_BEATS : 4 * int'(word[31:16]);
+      for (int b = 0; b < beats; b++) begin
+        beat_queue.push_back(vector_beats[next_beat][80:0]);
+        next_beat++;
+      end
+    end
+    wait_drained(200000);
+    expect_register(ADDR_JOBS_DONE, 32'(job_count), "JOBS_DONE after the vectors");
+    if (vector_sat[job_count] != {24'd0, model_sat_tiles}) begin
+      fail($sformatf("reference model disagrees with the vectors on SAT: 0x%02h, file 0x%02h", model_sat_tiles, vector_sat[job_count]));
+    end
+    expect_register(ADDR_SAT, vector_sat[job_count], "SAT after the vectors");
+    expect_register(ADDR_ERR, vector_sat[job_count] != 0 ? 32'h8 : 32'h0, "ERR after the vectors");
+    $display("arith: %0d jobs, %0d beats, %0d output blocks matched", job_count, beat_count, blocks_received);
+  endtask
+
+  // TEST: RANDOM JOBS
+  task automatic test_random(input int seed);
+    int jobs;
+    int injections;
+    int kind;
+    int blocks;
+    int ref_exp;
+    int weight_low;
+    int activation_low;
+    logic [31:0] inject;
+    logic [31:0] count;
+    int total;
+    bit loaded;
+    bit carry;
+    stimulus_state = 64'h9E37_79B9_7F4A_7C15 ^ 64'(seed);
+    valid_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 17);
+    ready_state = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) << 29);
+    for (int i = 0; i < 8; i++) begin
+      void'(random_word());
+    end
+    start_up();
+    ready_mode = READY_RANDOM;
+    injections = 0;
+    loaded = 1'b0;
+    jobs = 0;
+    weight_low = 127;
+    for (int n = 0; n < 70; n++) begin
+      ready_percent = random_range(20, 100);
+      valid_percent = random_range(40, 100);
+      kind = !loaded || random_range(0, 3) == 0 ? 1 : 0;
+      if (kind == 1) begin
+        weight_low = random_range(0, 3) == 0 ? random_range(0, 240) : random_range(110, 140);
+        submit_load(weight_low, random_range(0, 15), random_range(0, 2));
+        loaded = 1'b1;
+      end else begin
+        blocks = random_range(0, 9) == 0 ? 0 : random_range(1, 7);
+        carry = random_range(0, 4) == 0;
+        activation_low = random_range(0, 3) == 0 ? random_range(0, 240) : random_range(110, 140);
+        ref_exp = activation_low + weight_low + random_range(-40, 60);
+        ref_exp = ref_exp < 0 ? 0 : (ref_exp > 511 ? 511 : ref_exp);
+        submit_run(ref_exp, blocks, carry, activation_low, random_range(0, 15), random_range(0, 2));
+      end
+      jobs++;
+
+      // An occasional one-shot fault. A pending arm is never overwritten, so that every arm counts once.
+      if (random_range(0, 2) == 0) begin
+        reg_read(ADDR_INJECT, inject);
+        if (!inject[0]) begin
+          arm_injection(random_range(0, 7), random_range(0, 2), random_range(0, 12), 1'b0);
+          injections++;
+        end
+      end
+    end
+
+    // last clean job
+    submit_run(254, 2, 1'b0, 120, 14, 0);
+    jobs++;
+    ready_mode = READY_HIGH;
+    wait_drained(100000);
+    check_injection_spent("random");
+    total = 0;
+    for (int t = 0; t < TILES; t++) begin
+      reg_read(ADDR_RPL_COUNT + 8'(t), count);
+      total += int'(count);
+    end
+    if (total != injections) begin
+      fail($sformatf("%0d failed verdicts counted for %0d injections", total, injections));
+    end
+    expect_register(ADDR_JOBS_DONE, 32'(jobs), "JOBS_DONE after the random jobs");
+    $display("random: seed %0d, %0d jobs, %0d injections, %0d output blocks matched", seed, jobs, injections, blocks_received);
+  endtask
+
+  // TEST: POWER-VIRUS WORKLOAD
+  task automatic test_workload();
+    localparam int BLOCKS = 400;
+    localparam int SETTLE = 64;
+    longint first;
+    longint last;
+    real macs;
+    stimulus_state = 64'h0123_4567_89AB_CDEF;
+    valid_state = 64'h1;
+    ready_state = 64'h2;
+    start_up();
+
+    // s = ea + ew - E stays within 0 to 28, so no lane saturates by alignment
+    submit_load(127, 4, 0);
+    wait_drained(20000);
+    record_accepts = 1'b1;
+    accept_cycle.delete();
+    accept_time.delete();
+    submit_run(242, BLOCKS, 1'b0, 115, 24, 0);
+    wait_drained(40000);
+    record_accepts = 1'b0;
+
+    if (accept_cycle.size() != 4 * BLOCKS) begin
+      fail($sformatf("workload took %0d beats, expected %0d", accept_cycle.size(), 4 * BLOCKS));
+    end
+    first = accept_cycle[SETTLE];
+    last = accept_cycle[4 * BLOCKS - SETTLE];
+    macs = 192.0 * real'(4 * BLOCKS - 2 * SETTLE) / real'(last - first);
+    $display("FIGURE macs_per_cycle %0.2f", macs);
+    $display("FIGURE workload_start_ns %0.3f", accept_time[SETTLE]);
+    $display("FIGURE workload_end_ns %0.3f", accept_time[4 * BLOCKS - SETTLE]);
+    $display("FIGURE cycles %0d", accept_cycle[4 * BLOCKS - 1] - accept_cycle[0] + 1);
+    expect_register(ADDR_ERR, 32'd0, "ERR after the workload");
+    check_replay_counts("workload");
+    $display("workload: %0d beats, %0d output blocks matched", 4 * BLOCKS, blocks_received);
+  endtask
+
+  // TEST: REPLAY
+  task automatic test_replay();
+    int aims [11] = '{24, 26, 28, 32, 26, 27, 28, 29, 30, 31, 32};
+    longint base;
+    longint armed;
+    int position;
+    int early;
+    logic [31:0] status;
+    int other;
+    stimulus_state = 64'h5EED_0000_0000_0003;
+    valid_state = 64'h3;
+    ready_state = 64'h4;
+    start_up();
+    expected_rpl_clear();
+    submit_load(125, 5, 0);
+    wait_drained(20000);
+
+    // each word position of a block
+    for (int w = 0; w < 4; w++) begin
+      replay_case(6, 8 + w, w + 1, w % 3, 0, READY_HIGH, 0, $sformatf("word %0d", w));
+    end
+    replay_case(6, 11, 5, 2, 1, READY_RANDOM, 0, "word 3, res_ready toggling");
+    replay_case(6, 15, 0, 0, 10, READY_RANDOM, 0, "word 3 of a later block, res_ready toggling");
+
+    // every replayed site
+    for (int site = 0; site <= 12; site++) begin
+      replay_case(5, random_range(0, 15), site % 8, site % 3, site, site % 2 ? READY_RANDOM : READY_HIGH, 0,
+                  $sformatf("site %0d", site));
+    end
+    check_replay_counts("after the site cases");
+
+    // shift faults that both residues miss, and that one of them sees
+    for (int site = 2; site <= 7; site++) begin
+      replay_case(4, random_range(0, 15), (site + 3) % 8, (site + 1) % 3, site, READY_HIGH, SHIFT_BLIND,
+                  $sformatf("site %0d with P a multiple of 21", site));
+      replay_case(4, random_range(0, 15), (site + 5) % 8, site % 3, site, READY_HIGH, SHIFT_VISIBLE,
+                  $sformatf("site %0d with P prime to 21", site));
+    end
+    check_replay_counts("after the shift cases");
+
+    // a second tile armed once the first tile's beat is in flight, and in the last round
+    // the same tile again while it replays
+    for (int delay = 1; delay <= 4; delay++) begin
+      other = delay == 4 ? 3 : (3 + delay) % 8;
+      base = beats_taken;
+      ready_mode = READY_HIGH;
+      submit_run(254, 16, 1'b0, 120, 12, 0);
+      pause_before(base + 9, 4000);
+      arm_injection(3, 0, 0, 1'b0);
+      resume_stream();
+      wait_beats(base + 10, 2000);
+      repeat (delay - 1) @(posedge reg_clk);
+      arm_injection(other, 1, 9, 1'b0);
+      expected_rpl[3]++;
+      expected_rpl[other]++;
+      wait_drained(20000);
+      check_injection_spent($sformatf("second injection %0d", delay));
+      check_replay_count(3, $sformatf("second injection %0d", delay));
+      check_replay_count(other, $sformatf("second injection %0d", delay));
+      check_log_entry(ADDR_ERR_FIRST, 0, 3, 0, 1'b1, $sformatf("second injection %0d", delay));
+      check_log_entry(ADDR_ERR_LAST, 9, other, 1, 1'b1, $sformatf("second injection %0d", delay));
+      clear_error_log("second injection");
+    end
+    check_replay_counts("after the second injections");
+
+    // full output FIFO and buffers while tile 2 fails near the freeze: the stream settles at beat 20,
+    // then stops again at the aimed beat unless the freeze comes first. Letting one output block leave
+    // early moves the freeze four beats later.
+    for (int index = 0; index < 11; index++) begin
+      early = index >= 4;
+      position = aims[index];
+      base = beats_taken;
+      ready_mode = READY_LIMIT;
+      ready_limit = blocks_received + (early ? 1 : 0);
+      beat_limit = base + 20;
+      submit_run(252, 12, 1'b0, 120, 10, 0);
+      pause_before(base + 20, 4000);
+      pause_before(base + position, 4000);
+      armed = beats_taken - base;
+      arm_injection(2, position % 3, position % 2 ? 0 : 9, 1'b0);
+      resume_stream();
+      wait_beats_or_blocked(base + 48, 60, 4000);
+      $display("replay: %0d block(s) taken early, tile 2 armed after beat %0d, the stream stalls after beat %0d",
+               early, armed, beats_taken - base);
+      if (blocked_cycles >= 60) begin
+        reg_read(ADDR_STATUS, status);
+        if (!status[4]) begin
+          fail($sformatf("STATUS 0x%08h lacks freeze while the output is stalled", status));
+        end
+      end
+      wait_cycles(position % 5);
+      ready_mode = position % 2 ? READY_RANDOM : READY_HIGH;
+      ready_percent = 40;
+      expected_rpl[2]++;
+      wait_drained(20000);
+      check_injection_spent($sformatf("freeze with failure at beat %0d", position));
+      check_replay_count(2, $sformatf("freeze with failure at beat %0d", position));
+      clear_error_log("freeze");
+    end
+    check_replay_counts("after the freeze cases");
+
+    // arm in a running stream
+    for (int position = 12; position <= 28; position += 4) begin
+      base = beats_taken;
+      ready_mode = READY_LOW;
+      submit_run(252, 12, 1'b0, 120, 10, 0);
+      wait_beats_or_blocked(base + position, 60, 4000);
+      armed = beats_taken - base;
+      arm_injection(2, 1, 5, 1'b0);
+      $display("replay: tile 2 armed in the stream between beats %0d and %0d", armed, beats_taken - base);
+      wait_beats_or_blocked(base + 48, 60, 4000);
+      ready_mode = READY_RANDOM;
+      ready_percent = 60;
+      expected_rpl[2]++;
+      wait_drained(20000);
+      check_injection_spent($sformatf("running arm at beat %0d", position));
+      check_replay_count(2, $sformatf("running arm at beat %0d", position));
+      clear_error_log("running arm");
+    end
+    check_replay_counts("after the running arms");
+
+    // stall after a failure
+    for (int delay = 0; delay <= 12; delay += 4) begin
+      base = beats_taken;
+      ready_mode = READY_HIGH;
+      submit_run(252, 14, 1'b0, 120, 10, 0);
+      pause_before(base + 20, 4000);
+      arm_injection(6, 2, 3, 1'b0);
+      resume_stream();
+      wait_beats(base + 21, 2000);
+      wait_cycles(delay);
+      ready_mode = READY_LOW;
+      wait_beats_or_blocked(base + 56, 60, 4000);
+      ready_mode = READY_HIGH;
+      expected_rpl[6]++;
+      wait_drained(20000);
+      check_injection_spent($sformatf("stall %0d cycles after a failure", delay));
+      check_replay_count(6, $sformatf("stall %0d cycles after a failure", delay));
+      clear_error_log("stall after failure");
+    end
+    check_replay_counts("after the stalls");
+    for (int t = 0; t < TILES; t++) begin
+      reg_write(ADDR_RPL_COUNT + 8'(t), 32'hFFFF_FFFF);
+      expected_rpl[t] = 0;
+    end
+    check_replay_counts("after writes to RPL_COUNT");
+    $display("replay: %0d output blocks matched", blocks_received);
+  endtask
+
+  // TEST: FATAL ERRORS
+  task automatic wait_fatal(input string what);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: no fatal state (STATUS 0x%08h)", what, status));
+      end
+    end while (!status[2]);
+  endtask
+
+  // After a fatal error op_ready stays low, even for a new job, until rst_n.
+  task automatic check_stopped(input string what);
+    logic [31:0] status;
+    reg_write(ADDR_JOB, run_job(254, 2, 1'b0));
+    ready_seen = 1'b0;
+    if (beat_queue.size() == 0) begin
+      beat_queue.push_back(make_beat(64'd0, 8'd127));
+    end
+    wait_cycles(300);
+    if (ready_seen) begin
+      fail($sformatf("%s: op_ready rose after the fatal error", what));
+    end
+    reg_read(ADDR_STATUS, status);
+    if (!status[2]) begin
+      fail($sformatf("%s: STATUS fatal bit fell before rst_n (0x%08h)", what, status));
+    end
+  endtask
+
+  task automatic recover(input string what);
+    core_reset(8);
+    wait_cycles(4);
+    check_reset_registers({what, ", after rst_n"});
+    submit_load(126, 3, 0);
+    submit_run(254, 3, 1'b0, 124, 6, 0);
+    wait_drained(20000);
+  endtask
+
+  // Output blocks that reached the FIFO before a fatal error can still be taken.
+  task automatic check_fifo_after_fatal(input longint received, input string what);
+    ready_mode = READY_HIGH;
+    wait_cycles(100);
+    if (blocks_received - received < 2) begin
+      fail($sformatf("%s: %0d output blocks left the FIFO after the fatal error, expected 2",
+                     what, blocks_received - received));
+    end
+  endtask
+
+  // The fault hits beat 13, after three blocks have filled output blocks 0 and 1, which wait in the FIFO.
+  task automatic fatal_case(input int tile, input int lane, input int site, input bit persistent, input string what);
+    longint base;
+    longint received;
+    logic [31:0] status;
+    logic [31:0] entry;
+    submit_load(126, 3, 0);
+    wait_drained(20000);
+    base = beats_taken;
+    ready_mode = READY_LOW;
+    beat_limit = base + 13;
+    submit_run(254, 8, 1'b0, 124, 6, 0);
+    pause_before(base + 13, 4000);
+    arm_injection(tile, lane, site, persistent);
+    resume_stream();
+    received = blocks_received;
+    wait_fatal(what);
+    check_fifo_after_fatal(received, what);
+
+    reg_read(ADDR_STATUS, status);
+    if (!status[8 + tile] || !status[16 + tile] || !status[3]) begin
+      fail($sformatf("%s: STATUS 0x%08h lacks rpl_req, fatal or hold of tile %0d", what, status, tile));
+    end
+    reg_read(ADDR_ERR, entry);
+    if (!entry[1]) begin
+      fail($sformatf("%s: ERR 0x%08h lacks the fatal bit", what, entry));
+    end
+    if (persistent) begin
+      check_log_entry(ADDR_ERR_FIRST, site, tile, lane, 1'b1, what);
+      reg_read(ADDR_ERR_LAST, entry);
+      if (entry != log_entry(KIND_REPLAY_LIMIT, tile, lane)) begin
+        fail($sformatf("%s: ERR_LAST 0x%08h, expected REPLAY_LIMIT of tile %0d lane %0d", what, entry, tile, lane));
+      end
+      expect_register(ADDR_RPL_COUNT + 8'(tile), 32'd3, {what, ", RPL_COUNT"});
+    end else begin
+      check_log_entry(ADDR_ERR_LAST, site, tile, lane, site == 13, what);
+    end
+    check_stopped(what);
+    recover(what);
+  endtask
+
+  task automatic test_fatal();
+    longint base;
+    longint received;
+    logic [31:0] entry;
+    stimulus_state = 64'hFA7A_1000_0000_0001;
+    valid_state = 64'h5;
+    ready_state = 64'h6;
+    start_up();
+    fatal_case(1, 0, 0, 1'b1, "persistent tree fault");
+    fatal_case(6, 2, 5, 1'b1, "persistent aligner fault");
+    fatal_case(3, 1, 11, 1'b1, "persistent overflow fault");
+    fatal_case(4, 2, 13, 1'b0, "weight buffer parity");
+    fatal_case(0, 1, 14, 1'b0, "replay buffer parity");
+    fatal_case(7, 0, 15, 1'b0, "tile port parity");
+
+    // A gap follows the beat with the op_par error, so that no later beat is in flight.
+    submit_load(126, 3, 0);
+    wait_drained(20000);
+    base = beats_taken;
+    ready_mode = READY_LOW;
+    beat_limit = base + 13;
+    submit_job(run_job(254, 6, 1'b0));
+    for (int i = 0; i < 24; i++) begin
+      beat_queue.push_back(make_beat(random_data(0), 8'(random_range(124, 130))));
+    end
+    beat_queue[13][75] = ~beat_queue[13][75];
+    wait_beats(base + 13, 4000);
+    wait_cycles(40);
+    beat_limit = base + 14;
+    wait_beats(base + 14, 4000);
+    wait_cycles(10);
+    resume_stream();
+    received = blocks_received;
+    wait_fatal("op_par error");
+    check_fifo_after_fatal(received, "op_par error");
+    reg_read(ADDR_ERR_FIRST, entry);
+    if (!entry[31] || entry[11:8] != 4'(KIND_PORT_PARITY)) begin
+      fail($sformatf("op_par error: ERR_FIRST 0x%08h, expected PORT_PARITY", entry));
+    end
+    reg_read(ADDR_ERR, entry);
+    if (!entry[1]) begin
+      fail($sformatf("op_par error: ERR 0x%08h lacks the fatal bit", entry));
+    end
+    check_stopped("op_par error");
+    recover("op_par error");
+    $display("fatal: 7 fatal cases recovered, %0d output blocks matched", blocks_received);
+  endtask
+
+  // TEST: JOB SEQUENCING
+  task automatic test_jobs();
+    logic [31:0] status;
+    logic [31:0] err;
+    longint base;
+    int jobs;
+    stimulus_state = 64'h10B5_0000_0000_0007;
+    valid_state = 64'h7;
+    ready_state = 64'h8;
+    start_up();
+    jobs = 0;
+
+    // failure on the last beat, next job queued
+    submit_load(127, 2, 0);
+    wait_drained(20000);
+    jobs++;
+    base = beats_taken;
+    beat_limit = base + 11;
+    submit_run(254, 3, 1'b0, 125, 4, 0);
+    submit_run(244, 3, 1'b0, 125, 4, 0);
+    reg_read(ADDR_STATUS, status);
+    if (status[1:0] != 2'b11) begin
+      fail($sformatf("STATUS 0x%08h with one job active and one queued", status));
+    end
+    pause_before(base + 11, 4000);
+    arm_injection(4, 1, 1, 1'b0);
+    resume_stream();
+    wait_drained(20000);
+    jobs += 2;
+    expect_register(ADDR_RPL_COUNT + 8'd4, 32'd1, "failure on the last beat, RPL_COUNT4");
+    check_log_entry(ADDR_ERR_FIRST, 1, 4, 1, 1'b1, "failure on the last beat");
+    clear_error_log("failure on the last beat");
+    expect_register(ADDR_JOBS_DONE, 32'(jobs), "JOBS_DONE after the queued job");
+
+    // alternating LOAD and RUN
+    for (int i = 0; i < 3; i++) begin
+      submit_load(110 + 10 * i, 8, i);
+      submit_run(250 + i, 2 + i, 1'b0, 118, 10, 2);
+      jobs += 2;
+    end
+    wait_drained(20000);
+
+    // carry across a LOAD
+    submit_run(254, 2, 1'b1, 124, 6, 0);
+    submit_load(120, 6, 0);
+    submit_run(246, 3, 1'b0, 124, 6, 0);
+    submit_run(250, 1, 1'b1, 124, 6, 0);
+    submit_run(240, 1, 1'b0, 124, 6, 0);
+    jobs += 5;
+    wait_drained(20000);
+
+    // empty RUN job
+    submit_job(run_job(254, 0, 1'b0));
+    jobs++;
+    wait_drained(2000);
+    submit_run(254, 2, 1'b0, 124, 6, 0);
+    jobs++;
+    wait_drained(20000);
+    expect_register(ADDR_JOBS_DONE, 32'(jobs), "JOBS_DONE after B = 0");
+
+    // queue overrun
+    beat_limit = beats_taken;
+    submit_run(254, 2, 1'b0, 124, 6, 0);
+    submit_run(252, 2, 1'b0, 124, 6, 0);
+    reg_read(ADDR_STATUS, status);
+    if (status[1:0] != 2'b11) begin
+      fail($sformatf("STATUS 0x%08h ahead of the overrun", status));
+    end
+    reg_write(ADDR_JOB, run_job(200, 5, 1'b0));
+    reg_read(ADDR_ERR, err);
+    if (err[2:0] != 3'b100) begin
+      fail($sformatf("ERR 0x%08h after a queue overrun, expected bit 2 alone", err));
+    end
+    reg_write(ADDR_ERR, 32'h4);
+    reg_read(ADDR_ERR, err);
+    if (err[2]) begin
+      fail($sformatf("ERR 0x%08h after clearing the overrun bit", err));
+    end
+    resume_stream();
+    jobs += 2;
+    wait_drained(20000);
+    expect_register(ADDR_JOBS_DONE, 32'(jobs), "JOBS_DONE after the overrun");
+    expect_register(ADDR_STATUS, 32'd0, "STATUS when idle");
+
+    reg_read(ADDR_JOB, status);
+    if (status != run_job(200, 5, 1'b0) && status != run_job(252, 2, 1'b0)) begin
+      fail($sformatf("JOB reads 0x%08h, neither of the last two values written", status));
+    end
+
+    // unused bits read 0
+    submit_job(run_job(254, 0, 1'b0) | 32'h0000_F800);
+    jobs++;
+    wait_drained(2000);
+    expect_register(ADDR_JOB, run_job(254, 0, 1'b0), "JOB with unused bits written");
+    reg_write(ADDR_INJECT, 32'hFFFF_FFFE);
+    expect_register(ADDR_INJECT, 32'h0000_F372, "INJECT with unused bits written");
+    reg_write(ADDR_INJECT, 32'd0);
+    reg_write(ADDR_SAT, 32'hFFFF_FFFF);
+    reg_write(ADDR_ERR, 32'hFFFF_FFFF);
+    expect_register(ADDR_ERR, 32'd0, "ERR after writing ones");
+    expect_register(ADDR_ID, ID_VALUE, "ID after a write to it");
+    reg_write(ADDR_ID, 32'd0);
+    expect_register(ADDR_ID, ID_VALUE, "ID after a write to it");
+    expect_register(ADDR_JOBS_DONE, 32'(jobs), "JOBS_DONE at the end");
+    $display("jobs: %0d jobs, %0d output blocks matched", jobs, blocks_received);
+  endtask
+
+  // TEST: SATURATION
+  // Lane weights make P easy to steer: tile 0 sums the activations, tile 1 scales them by -128,
+  // tile 2 takes element 0 alone, tile 3 is random and tiles 4 to 7 never saturate.
+  task automatic saturate_weights(output logic [63:0] words [TILES][LANES][WORDS], output logic [7:0] exponents [TILES][LANES]);
+    for (int t = 0; t < TILES; t++) begin
+      for (int l = 0; l < LANES; l++) begin
+        exponents[t][l] = 8'(127 + l);
+        for (int w = 0; w < WORDS; w++) begin
+          case (t)
+            0: words[t][l][w] = {8{8'h01}};
+            1: words[t][l][w] = {8{8'h80}};
+            2: words[t][l][w] = 64'h01;
+            3: words[t][l][w] = random_data(0);
+            4: words[t][l][w] = 64'd0;
+            default: words[t][l][w] = random_data(1) & 64'h0101_0101_0101_0101;
+          endcase
+        end
+        if (t >= 4) begin
+          exponents[t][l] = 8'(60 + l);
+        end
+      end
+    end
+  endtask
+
+  // Activation bytes whose sum is `target`, within -1024 to 1016.
+  function automatic logic [63:0] bytes_summing_to(input int target);
+    logic [63:0] data;
+    int left;
+    int part;
+    left = target;
+    for (int i = 0; i < 8; i++) begin
+      part = left / (8 - i);
+      part = part > 127 ? 127 : (part < -128 ? -128 : part);
+      data[8*i +: 8] = 8'(part);
+      left -= part;
+    end
+    return data;
+  endfunction
+
+  task automatic test_saturate();
+    logic [63:0] words [TILES][LANES][WORDS];
+    logic [7:0] exponents [TILES][LANES];
+    logic [63:0] data;
+    logic [31:0] value;
+    int shift;
+    int boundary;
+    int target;
+    int ref_exp;
+    int sites [3];
+    longint base;
+    stimulus_state = 64'h5A70_0000_0000_0009;
+    valid_state = 64'h9;
+    ready_state = 64'hA;
+    start_up();
+    expected_rpl_clear();
+    saturate_weights(words, exponents);
+    submit_load_words(words, exponents);
+    wait_drained(20000);
+
+    // alignment at s = 29 to 47
+    for (int pass = 0; pass < 2; pass++) begin
+      reg_write(ADDR_SAT, 32'hFF);
+      reg_write(ADDR_ERR, 32'hF);
+      model_sat_tiles = '0;
+      ref_exp = 200;
+      base = beats_taken;
+      submit_job(run_job(ref_exp, 19, 1'b0));
+      for (int block = 0; block < 19; block++) begin
+        shift = 29 + block;
+        boundary = shift >= 47 ? 0 : (1 << (47 - shift)) - 1;
+        for (int w = 0; w < WORDS; w++) begin
+          case (w)
+            0: target = boundary;
+            1: target = -boundary - (pass == 0 ? 0 : 1);
+            2: target = pass == 0 ? 1 : -1;
+            default: target = random_range(-1024, 1016);
+          endcase
+          target = target > 1016 ? 1016 : (target < -1024 ? -1024 : target);
+          data = bytes_summing_to(target);
+          beat_queue.push_back(make_beat(data, 8'(shift + ref_exp - 127)));
+        end
+      end
+
+      // faults on saturating beats
+      if (pass == 1) begin
+        beat_limit = base + 44;
+        pause_before(base + 44, 4000);
+        arm_injection(1, 0, 11, 1'b0);
+        expected_rpl[1]++;
+        beat_limit = base + 61;
+        pause_before(base + 61, 4000);
+        arm_injection(0, 1, 10, 1'b0);
+        expected_rpl[0]++;
+        beat_limit = base + 70;
+        pause_before(base + 70, 4000);
+        arm_injection(2, 2, 4, 1'b0);
+        expected_rpl[2]++;
+        resume_stream();
+      end
+      wait_drained(20000);
+      reg_read(ADDR_SAT, value);
+      if (value[7:0] != model_sat_tiles || value[31:8] != 0) begin
+        fail($sformatf("alignment sweep %0d: SAT 0x%08h, expected 0x%02h", pass, value, model_sat_tiles));
+      end
+      reg_read(ADDR_ERR, value);
+      if (value[3] != (model_sat_tiles != 0)) begin
+        fail($sformatf("alignment sweep %0d: ERR 0x%08h disagrees with the saturation seen", pass, value));
+      end
+      check_replay_counts($sformatf("alignment sweep %0d", pass));
+    end
+
+    // sum saturation and recovery
+    sites[0] = 9;
+    sites[1] = 10;
+    sites[2] = 11;
+    for (int pass = 0; pass < 4; pass++) begin
+      reg_write(ADDR_SAT, 32'hFF);
+      reg_write(ADDR_ERR, 32'hF);
+      model_sat_tiles = '0;
+      ref_exp = 200;
+      base = beats_taken;
+      beat_limit = pass == 0 ? UNLIMITED : base + 4 * pass + 2;
+      submit_job(run_job(ref_exp, 6, 1'b0));
+      for (int block = 0; block < 6; block++) begin
+        for (int w = 0; w < WORDS; w++) begin
+          shift = w == 3 ? 20 : 40 + block % 3;
+          target = w == 3 ? (block % 2 ? 1000 : -1000) : (block % 2 ? -100 - 10 * block : 90 + 11 * block);
+          beat_queue.push_back(make_beat(bytes_summing_to(target), 8'(shift + ref_exp - 127)));
+        end
+      end
+      if (pass != 0) begin
+        pause_before(base + 4 * pass + 2, 4000);
+        arm_injection(pass - 1, pass % 3, sites[pass - 1], 1'b0);
+        expected_rpl[pass - 1]++;
+        resume_stream();
+      end
+      wait_drained(20000);
+      reg_read(ADDR_SAT, value);
+      if (value[7:0] != model_sat_tiles) begin
+        fail($sformatf("sum saturation %0d: SAT 0x%08h, expected 0x%02h", pass, value, model_sat_tiles));
+      end
+      check_replay_counts($sformatf("sum saturation %0d", pass));
+    end
+    $display("saturate: %0d output blocks matched", blocks_received);
+  endtask
+
+  // TEST: RESETS
+  // Raises reg_req for one access without waiting for the acknowledge.
+  task automatic raw_request(input bit write, input logic [7:0] address, input logic [31:0] data);
+    reg_busy = 1'b1;
+    @(posedge reg_clk);
+    reg_we <= write;
+    reg_addr <= address;
+    reg_wdata <= data;
+    reg_req <= 1'b1;
+  endtask
+
+  task automatic raw_finish(input string what, input int limit);
+    int waited;
+    waited = 0;
+    while (!reg_ack) begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: no reg_ack", what));
+      end
+    end
+    @(posedge reg_clk);
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REG_TIMEOUT) begin
+        fail($sformatf("%s: reg_ack stays high", what));
+      end
+    end while (reg_ack);
+    reg_busy = 1'b0;
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] value;
+    logic [31:0] previous_value;
+    logic [31:0] done_before;
+    logic [31:0] job_value;
+    longint base;
+    longint first_ready;
+    longint released;
+    bit ack_seen;
+    stimulus_state = 64'h2E5E_7000_0000_000B;
+    valid_state = 64'hB;
+    ready_state = 64'hC;
+    start_up();
+    check_reset_registers("after power-up");
+
+    // rst_n alone in mid-traffic
+    base = beats_taken;
+    submit_load(126, 4, 0);
+    submit_run(252, 16, 1'b0, 122, 8, 0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    wait_beats(base + LOAD_BEATS + 37, 20000);
+    core_reset(12);
+    ready_mode = READY_HIGH;
+    wait_cycles(3);
+    check_reset_registers("after rst_n in mid-traffic");
+
+    // access across rst_n
+    @(posedge clk);
+    #(0.29);
+    rst_n = 1'b0;
+    flush_bench();
+    model_add_job(load_job());
+    for (int i = 0; i < LOAD_BEATS; i++) begin
+      beat_queue.push_back(make_beat(random_data(0), 8'(random_range(124, 129))));
+    end
+    raw_request(1'b1, ADDR_JOB, load_job());
+    ack_seen = 1'b0;
+    repeat (40) begin
+      @(posedge clk);
+      ack_seen |= reg_ack;
+    end
+    if (ack_seen) begin
+      fail("reg_ack during rst_n for an access that had not been acknowledged");
+    end
+    #(0.33);
+    rst_n = 1'b1;
+    base = beats_taken;
+    released = cycle;
+    first_ready = -1;
+    fork
+      raw_finish("access across rst_n", REG_TIMEOUT);
+      begin
+        while (first_ready < 0) begin
+          @(posedge clk);
+          if (op_ready) begin
+            first_ready = cycle;
+          end
+          if (cycle - released > 2000) begin
+            fail("op_ready never rose after rst_n with a LOAD job written");
+          end
+        end
+      end
+    join
+    wait_beats(base + 1, 2000);
+    if (first_accept_cycle != first_ready) begin
+      fail("the first beat was not taken in the first cycle op_ready was high after rst_n");
+    end
+    submit_run(254, 4, 1'b0, 124, 6, 0);
+    wait_drained(20000);
+    expect_register(ADDR_JOBS_DONE, 32'd2, "JOBS_DONE after an access across rst_n");
+
+    // rst_n after reg_ack
+    raw_request(1'b1, ADDR_JOB, load_job());
+    while (!reg_ack) begin
+      @(posedge reg_clk);
+    end
+    core_reset(10);
+    repeat (12) begin
+      @(posedge reg_clk);
+      if (!reg_ack) begin
+        fail("reg_ack fell during rst_n while reg_req was high");
+      end
+    end
+    raw_finish("access acknowledged before rst_n", 1);
+    expect_register(ADDR_STATUS, 32'd0, "the acknowledged write was repeated after rst_n");
+    expect_register(ADDR_JOB, 32'd0, "JOB after rst_n that followed an acknowledged write");
+
+    // reg_rst_n in mid-traffic
+    base = beats_taken;
+    submit_load(126, 4, 0);
+    submit_run(252, 20, 1'b0, 122, 8, 0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    wait_beats(base + LOAD_BEATS + 20, 20000);
+    raw_request(1'b0, ADDR_STATUS, 32'd0);
+    @(posedge reg_clk);
+    #(1.1);
+    previous_value = reg_rdata;
+    reg_rst_n = 1'b0;
+    reg_req = 1'b0;
+    reg_busy = 1'b0;
+    repeat (6) begin
+      @(posedge reg_clk);
+      if (reg_rdata != previous_value) begin
+        fail("reg_rdata changed during reg_rst_n");
+      end
+    end
+
+    // request during reg_rst_n
+    reg_we = 1'b1;
+    reg_addr = ADDR_INJECT;
+    reg_wdata = inject_word(5, 1, 3, 1'b1) & ~32'h1;
+    reg_req = 1'b1;
+    repeat (4) @(posedge reg_clk);
+    reg_req = 1'b0;
+    @(posedge reg_clk);
+    #(0.8);
+    reg_rst_n = 1'b1;
+
+    // access right after reg_rst_n
+    reg_access(1'b0, ADDR_ID, 32'd0, value);
+    if (value != ID_VALUE) begin
+      fail($sformatf("first access after reg_rst_n reads ID 0x%08h", value));
+    end
+    expect_register(ADDR_INJECT, 32'd0, "a write requested during reg_rst_n was performed");
+    wait_drained(20000);
+    expect_register(ADDR_JOBS_DONE, 32'd2, "JOBS_DONE after reg_rst_n in mid-traffic");
+
+    // reg_rst_n during a write
+    reg_read(ADDR_JOB, job_value);
+    for (int offset = 0; offset < 6; offset++) begin
+      reg_read(ADDR_JOBS_DONE, done_before);
+      reg_read(ADDR_INJECT, previous_value);
+      value = inject_word(offset, offset % 3, offset + 2, 1'b0) & ~32'h1;
+      raw_request(1'b1, ADDR_INJECT, value);
+      #(0.7 + 1.9 * offset);
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      reg_busy = 1'b0;
+      #(12.0);
+      reg_rst_n = 1'b1;
+      reg_read(ADDR_INJECT, value);
+      if (value != previous_value && value != (inject_word(offset, offset % 3, offset + 2, 1'b0) & ~32'h1)) begin
+        fail($sformatf("reg_rst_n %0d during a write: INJECT reads 0x%08h", offset, value));
+      end
+      expect_register(ADDR_JOB, job_value, "JOB after reg_rst_n during a write");
+      expect_register(ADDR_JOBS_DONE, done_before, "JOBS_DONE after reg_rst_n during a write");
+      expect_register(ADDR_STATUS, 32'd0, "STATUS after reg_rst_n during a write");
+
+      // reg_rst_n during a job write
+      raw_request(1'b1, ADDR_JOB, run_job(254, 0, 1'b0));
+      #(0.7 + 1.9 * offset);
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      reg_busy = 1'b0;
+      #(12.0);
+      reg_rst_n = 1'b1;
+      wait_status_idle(2000);
+      reg_read(ADDR_JOBS_DONE, value);
+      if (value != done_before && value != done_before + 1) begin
+        fail($sformatf("reg_rst_n %0d during a job write: JOBS_DONE went from %0d to %0d", offset, done_before, value));
+      end
+      reg_read(ADDR_JOB, value);
+      if (value != job_value && value != run_job(254, 0, 1'b0)) begin
+        fail($sformatf("reg_rst_n %0d during a job write: JOB reads 0x%08h", offset, value));
+      end
+      job_value = value;
+    end
+
+    // access right after rst_n
+    core_reset(6);
+    raw_request(1'b1, ADDR_INJECT, 32'h0000_3112);
+    raw_finish("access right after rst_n", REG_TIMEOUT);
+    expect_register(ADDR_INJECT, 32'h0000_3112, "write right after rst_n");
+    submit_load(126, 4, 0);
+    submit_run(254, 3, 1'b0, 124, 6, 0);
+    wait_drained(20000);
+    $display("reset: %0d output blocks matched", blocks_received);
+  endtask
+
+  // MAIN
+  int seed;
+  realtime limit_ns;
+
+  initial begin
+    failed = 1'b0;
+    cycle = 0;
+    beats_taken = 0;
+    blocked_cycles = 0;
+    held_valid = 1'b0;
+    reg_reset_seen = 1'b0;
+    core_reset_history = 2'b00;
+    first_accept_armed = 1'b0;
+    first_accept_cycle = 0;
+    beat_limit = UNLIMITED;
+    valid_percent = 100;
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    compare_to_vectors = 1'b0;
+    shift_kind = 0;
+    log_clear_checked = 1'b0;
+    blocks_received = 0;
+    record_accepts = 1'b0;
+    reg_busy = 1'b0;
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    stimulus_state = 64'h1;
+    valid_state = 64'h1;
+    ready_state = 64'h1;
+    expected_rpl_clear();
+    model_clear();
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+      fail("no +test= given");
+    end
+
+    case (test_name)
+      "arith": test_arith();
+      "random": test_random(seed);
+      "workload": test_workload();
+      "replay": test_replay();
+      "fatal": test_fatal();
+      "jobs": test_jobs();
+      "saturate": test_saturate();
+      "reset": test_reset();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    if (expected_blocks.size() != 0 || vector_expected.size() != 0) begin
+      fail("output blocks still outstanding at the end");
+    end
+    if (!failed) begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    limit_ns = 400000.0;
+    #(limit_ns);
+    fail("watchdog");
+  end
+
+endmodule
