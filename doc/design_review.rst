@@ -6,7 +6,8 @@ requirements alone, by working concrete cases through it: ordinary operation,
 limits with errors and mode changes, and the budgets. Each finding was shown
 with a failing case, and the plan was fixed before it was frozen. A second
 review covered the tile control, freeze and register port as they were refined
-afterwards (R2-1 to R2-5). No requirement was eased.
+afterwards (R2-1 to R2-5). Row I-1 was found while the lane was implemented. No
+requirement was eased.
 
 The last column names the testbench runs (``test=...``), the Murphi models and
 the flow records in ``runs/`` that cover each finding.
@@ -100,8 +101,8 @@ the flow records in ``runs/`` that cover each finding.
      - minor
      - Each notch register T2 masks ``bc_valid`` with its own hold register.
        The tile has no hold input.
-     - ``test=replay`` (no replay buffer above 9 unverified beats),
-       ``model/dpa_pipeline.m``
+     - ``test=replay`` with the tile's assertion that the replay buffer never
+       holds more than 9 unverified beats, ``model/dpa_pipeline.m``
    * - DR-11
      - A ``reg_clk`` reset 2 ns after ``reg_req`` rose cleared the held address
        and data while the core sampled them, which wrote zero to address 0.
@@ -158,3 +159,11 @@ the flow records in ``runs/`` that cover each finding.
        ``reg_ack`` is held until ``reg_req`` falls, and an acknowledged access
        is never issued again.
      - ``test=reset``
+   * - I-1
+     - The aligner decided saturation once. A fault that saturated a partial
+       sum which fits, or passed one that does not, changed the prediction to
+       the rail's as well, so no residue saw it.
+     - serious
+     - A second saturation decision from the length of abs(P) and the second
+       shift amount, compared under ``OVERFLOW``.
+     - lane unit bench (``tb/unit/dpa_lane_tb.sv``), ``test=saturate``, mutants
