@@ -59,11 +59,13 @@ module dpa_weight_buffer (
 
   // READ AND PARITY CHECK
   logic [7:0] byte_ok;
+  logic [7:0] read_par;
 
   assign read_data = word_data[read_word] ^ {63'b0, read_flip};
+  assign read_par  = word_par[read_word];
 
   for (genvar element = 0; element < 8; element++) begin : g_parity
-    assign byte_ok[element] = ^{read_data[8*element +: 8], word_par[read_word][element]};
+    assign byte_ok[element] = ^{read_data[8*element +: 8], read_par[element]};
   end
 
   assign parity_error = ~(&byte_ok) | ~(^{read_exp, read_exp_par});
