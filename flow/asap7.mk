@@ -1,0 +1,28 @@
+# PLATFORM
+export PLATFORM = asap7
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rc.tcl
+
+# SYNTHESIS
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export CLOCK_GATE_MIN_FLOPS = 8
+export POST_SYNTH_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+
+# TIMING REPAIR
+export HOLD_SLACK_MARGIN = 15
+export SKIP_REPORT_METRICS = 1

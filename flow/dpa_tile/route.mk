@@ -1,0 +1,11 @@
+# CLOCK TREE
+# The tree is built from LVT BUFx12 and smaller buffers on M4 to M6. Timing repair waits for
+# tile_cts.tcl, which reads the constraints again once the tree gives the mean clock arrival.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/tile_cts.tcl
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# VIEWS
+# The top is timed at the typical corner too, so the abstract gets a third session for it.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -1,0 +1,140 @@
+# ORFS RUNS
+# flow-TARGET runs ORFS for DESIGN (dpa_tile or rufiji_dpa) up to TARGET, in build/flow/DESIGN.
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+DESIGN ?= dpa_tile
+FLOW_WORK = $(PROJECT_DIR)/build/flow/$(DESIGN)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/$(DESIGN)/base
+FLOW_SDC = $(PROJECT_DIR)/constraints/$(DESIGN).func.sdc
+export FLOW_DIR PROJECT_DIR
+
+# The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin, and the
+# scan flops stay usable so that repair can size them.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/$(DESIGN)/config.mk WORK_HOME=$(FLOW_WORK) \
+  NUM_CORES=8 DONT_USE_CELLS='$(FLOW_DONT_USE)' $($(DESIGN)_overrides)
+
+# The tile's abstract draws its L on the OVERLAP layer, which the kit's technology LEF leaves
+# commented out. The top reads a run-time copy with the layer, and the platform's TECH_LEF can
+# only be replaced on make's command line.
+KIT_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+OVERLAP_TECH_LEF = $(PROJECT_DIR)/build/flow/rufiji_dpa/asap7_tech_overlap.lef
+rufiji_dpa_overrides = TECH_LEF=$(OVERLAP_TECH_LEF)
+
+$(OVERLAP_TECH_LEF): $(KIT_TECH_LEF)
+	mkdir -p $(dir $@)
+	sed -e 's/^#LAYER OVERLAP/LAYER OVERLAP/; s/^#  TYPE OVERLAP ;/  TYPE OVERLAP ;/; s/^#END OVERLAP/END OVERLAP/' $< > $@
+	grep -q "^LAYER OVERLAP" $@
+
+# STAGE RESTARTS
+# ORFS tracks its inputs by date but not the hooks that a stage sources, and the checkout is laid
+# anew each session. Each stage result keeps an MD5 stamp of its hooks; a hook whose content
+# differs from the stamp removes that result, and make rebuilds from there. A result without a
+# stamp is judged once by date. An SDC edit that keeps the clock period restarts at 1_synth
+# rather than at synthesis, and one in its comments alone dates the results anew in their order.
+common_hooks = 1_2_yosys.v:synth.tcl 1_synth.odb:scan_swap.tcl 2_1_floorplan.odb:outline.tcl \
+  2_1_floorplan.odb:rc.tcl 2_1_floorplan.odb:asap7.mk 2_1_floorplan.odb:$(DESIGN)/config.mk \
+  3_4_place_resized.odb:place_repair.tcl 3_5_place_dp.odb:supply_connect.tcl \
+  4_1_cts.odb:post_cts.tcl 4_1_cts.odb:../constraints/$(DESIGN).func.sdc
+dpa_tile_hooks = 2_1_floorplan.odb:tile_outline.tcl 2_1_floorplan.odb:tile_notch.tcl \
+  4_1_cts.odb:tile_cts.tcl 4_1_cts.odb:dpa_tile/route.mk
+rufiji_dpa_hooks = 2_1_floorplan.odb:top_outline.tcl 3_3_place_gp.odb:top_reserve.tcl \
+  3_3_place_gp.odb:top_cover.tcl 3_3_place_gp.odb:top_notch_logic.tcl 3_5_place_dp.odb:top_block.tcl \
+  4_1_cts.odb:rufiji_dpa/route.mk 6_1_fill.odb:final_rc.tcl
+FLOW_PERIOD = $(shell sed -nE 's/.*-period\s+(\S+).*/\1/p' $(FLOW_SDC) | head -1)
+
+.PHONY: flow-hooks
+flow-hooks:
+	@mkdir -p $(FLOW_RESULTS)
+	@mkdir -p $(FLOW_RESULTS)/stamps
+	@entries="$(common_hooks) $($(DESIGN)_hooks)"; \
+	for stage in $$(for entry in $$entries; do echo $${entry%%:*}; done | sort -u); do \
+	  result=$(FLOW_RESULTS)/$$stage; stamp=$(FLOW_RESULTS)/stamps/$$stage.md5; hooks=; \
+	  for entry in $$entries; do \
+	    [ "$${entry%%:*}" = $$stage ] && hooks="$$hooks $(FLOW_DIR)/$${entry#*:}"; done; \
+	  sum=$$(cat $$hooks | md5sum | cut -d' ' -f1); \
+	  if [ -f $$result ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" != "$$sum" ]; then \
+	    echo "hooks of $$stage changed: rebuilding from $$stage"; rm -f $$result; \
+	  elif [ -f $$result ] && [ ! -f $$stamp ]; then \
+	    for hook in $$hooks; do if [ $$hook -nt $$result ]; then \
+	      echo "$$hook newer than $$stage: rebuilding from $$stage"; rm -f $$result; break; fi; done; \
+	  fi; \
+	  echo $$sum > $$stamp; \
+	done
+	@period=$(FLOW_RESULTS)/clock_period.txt; results=$(FLOW_RESULTS); \
+	if [ -f $$period ] && [ -f $$results/1_2_yosys.v ] && [ "$$(cat $$period)" = "$(FLOW_PERIOD)" ] \
+	    && [ $(FLOW_SDC) -nt $$period ]; then \
+	  if [ "$$(sed '/^ *#/d' $(FLOW_SDC) | md5sum)" != "$$(sed '/^ *#/d' $$results/1_2_yosys.sdc | md5sum)" ]; then \
+	    echo "$(FLOW_SDC) changed with the same period: rebuilding from 1_synth"; \
+	    touch -r $(FLOW_SDC) $$period; touch $$results/1_1_yosys_canonicalize.rtlil $$results/1_2_yosys.v; \
+	    cp $(FLOW_SDC) $$results/1_2_yosys.sdc; \
+	  else \
+	    echo "$(FLOW_SDC) changed in its comments only: results kept"; \
+	    for result in $$(ls -tr $$results | grep -v '^stamps$$'); do touch $$results/$$result; done; \
+	  fi; fi
+
+flow-%: flow-hooks $(if $(filter rufiji_dpa,$(DESIGN)),$(OVERLAP_TECH_LEF))
+	$(ORFS) $*
+
+# A script run in ORFS's environment of the design (FLOW_SCRIPT), and the figures of a stage
+FLOW_STAGE ?= 3_place
+.PHONY: flow-script flow-report
+flow-script:
+	$(ORFS) run RUN_SCRIPT=$(abspath $(FLOW_SCRIPT)) RUN_LOG_NAME_STEM=$(basename $(notdir $(FLOW_SCRIPT)))
+
+flow-report:
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_stage.tcl REPORT_STAGE=$(FLOW_STAGE) \
+	  RUN_LOG_NAME_STEM=report_$(FLOW_STAGE)
+
+# The placed tile's abstract, so that the top can be placed before the tile is routed
+ABSTRACT_STAGE ?= 3_place
+.PHONY: flow-abstract
+flow-abstract:
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow typical fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tile_abstract.tcl ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=$$corner \
+	    VIEWS_DIR=$(VIEWS_DIR) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; done
+
+# Hand-off views of the routed tile, for the top and for integration: LEF, one Liberty view a
+# corner, netlist and SPEF in build/flow/dpa_tile/views
+VIEWS_DIR = $(FLOW_WORK)/views
+.PHONY: flow-views
+flow-views:
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow typical fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tile_abstract.tcl ABSTRACT_STAGE=6_final CORNERS=$$corner \
+	    VIEWS_DIR=$(VIEWS_DIR) RUN_LOG_NAME_STEM=views_$$corner || exit 1; done
+	cp $(FLOW_RESULTS)/6_final.v $(VIEWS_DIR)/dpa_tile.v
+	cp $(FLOW_RESULTS)/6_final.spef $(VIEWS_DIR)/dpa_tile.spef
+	cp $(FLOW_RESULTS)/6_final.sdc $(VIEWS_DIR)/dpa_tile.sdc
+
+# CI
+# The tile through placement, held to its constraints and to its floorplan and scan targets.
+# ci-place-bad and ci-floorplan-bad show both checks failing on known bad inputs.
+.PHONY: ci-place ci-place-bad ci-floorplan-bad
+ci-place: flow-hooks
+	$(ORFS) place
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/check_place.tcl RUN_LOG_NAME_STEM=check_place
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_stage.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=report_3_place
+
+ci-place-bad: flow-place
+	@if $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/check_place.tcl RUN_LOG_NAME_STEM=check_place_bad \
+	    CHECK_SDC=$(PROJECT_DIR)/tests/cases/dpa_tile_bad.sdc; then \
+	  echo "check_place passed bad constraints"; exit 1; fi
+	@for item in sdc_matches constrained; do \
+	  grep -q "^CHECK $$item *FAIL" $(FLOW_LOGS)/check_place_bad.log \
+	    || { echo "check_place missed the fault in $$item"; exit 1; }; done
+	@echo "check_place rejected tests/cases/dpa_tile_bad.sdc as it should"
+
+ci-floorplan-bad: flow-place
+	@if $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	    FLOORPLAN_CASE=$(PROJECT_DIR)/tests/cases/floorplan_bad.tcl; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@for item in keepouts pin_sides routing_layers scan_flops; do \
+	  grep -q "^CHECK $$item *FAIL" $(FLOW_LOGS)/check_floorplan_bad.log \
+	    || { echo "check_floorplan missed the fault in $$item"; exit 1; }; done
+	@echo "check_floorplan rejected tests/cases/floorplan_bad.tcl as it should"

@@ -1,0 +1,48 @@
+# ARRAY POWER GRID
+# Rails on M1 and M2 in the south strip and the notches, each joined to the M7 straps by a via
+# stack. M7 straps run up the whole array and cross every tile's M6 supply pins. M8 and M9 form a
+# mesh of VDD and VSS pairs on a 25 um pitch, so each bump column and row of the 50 um
+# checkerboard has both rails under its pads. The top has no M5 or M6 straps of its own, which
+# would cross the tiles' grids.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The grid builder lays no rails on rows inside a fixed macro's bounding box, so the notches would
+# get none. For the core grid the tiles are declared CORE and unplaced, and they are restored
+# for the macro grid that joins their pins to M7.
+set tile_master [[ord::get_db] findMaster dpa_tile]
+set tiles {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst getMaster] eq $tile_master} {
+    lappend tiles [list $inst [$inst getPlacementStatus]]
+    $inst setPlacementStatus NONE
+  }
+}
+$tile_master setType CORE
+
+define_pdn_grid -name array -voltage_domains CORE -pins M9
+add_pdn_stripe -grid array -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid array -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid array -layer M7 -width 0.544 -spacing 0.416 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid array -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 10.0
+add_pdn_stripe -grid array -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 10.0
+add_pdn_connect -grid array -layers {M1 M2}
+add_pdn_connect -grid array -layers {M2 M7}
+add_pdn_connect -grid array -layers {M7 M8}
+add_pdn_connect -grid array -layers {M8 M9} -cut_pitch {0.114 0.114}
+pdngen
+
+$tile_master setType BLOCK
+foreach entry $tiles {
+  lassign $entry inst status
+  $inst setPlacementStatus $status
+}
+
+# TILE PINS
+# The tiles' M6 straps are their supply pins. The flow's own pdngen call builds this grid.
+pdngen -reset
+set_voltage_domain -name CORE -power VDD -ground VSS
+define_pdn_grid -name tiles -macro -cells dpa_tile -voltage_domains CORE
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
