@@ -1,0 +1,83 @@
+{
+  "top": "dpa_tile",
+  "files": [
+    "rtl/dpa_pkg.sv",
+    "rtl/dpa_accumulator.sv",
+    "rtl/dpa_aligner.sv",
+    "rtl/dpa_booth_encoder.sv",
+    "rtl/dpa_clock_gate.sv",
+    "rtl/dpa_compressor_tree.sv",
+    "rtl/dpa_fp32_convert.sv",
+    "rtl/dpa_lane.sv",
+    "rtl/dpa_partial_products.sv",
+    "rtl/dpa_prefix_adder.sv",
+    "rtl/dpa_readout.sv",
+    "rtl/dpa_replay_buffer.sv",
+    "rtl/dpa_residue3.sv",
+    "rtl/dpa_residue7.sv",
+    "rtl/dpa_tile.sv",
+    "rtl/dpa_tile_control.sv",
+    "rtl/dpa_weight_buffer.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "rufiji_dpa_tb",
+    "files": [
+      "rtl/dpa_block_buffer.sv",
+      "rtl/dpa_error_log.sv",
+      "rtl/dpa_input_stage.sv",
+      "rtl/dpa_notch.sv",
+      "rtl/dpa_quant_element.sv",
+      "rtl/dpa_quantizer.sv",
+      "rtl/dpa_reg_file.sv",
+      "rtl/dpa_reg_front.sv",
+      "rtl/dpa_reset_sync.sv",
+      "rtl/dpa_result_fifo.sv",
+      "rtl/dpa_sequencer.sv",
+      "rtl/dpa_spine.sv",
+      "rtl/dpa_sync.sv",
+      "rtl/rufiji_dpa.sv",
+      "tb/dpa_reference_pkg.sv",
+      "tb/rufiji_dpa_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_tile_0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dpa_ref.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dpa_tile/config.mk",
+    "sdc": [
+      "constraints/dpa_tile.func.sdc",
+      "constraints/dpa_tile.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
