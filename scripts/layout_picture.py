@@ -1,5 +1,4 @@
-# Render a layout (GDS, or DEF with its LEFs) to a small PNG.
-# klayout -zz -r scripts/layout_picture.py -rd input=FILE -rd output=PNG [-rd lefs=A.lef,B.lef] [-rd layers=1/0,2/0]
+# klayout -zz -r scripts/layout_picture.py -rd input=GDS_OR_DEF -rd output=PNG [-rd lefs=A.lef,B.lef]
 import pya
 
 source = input
