@@ -580,8 +580,9 @@ module rufiji_dpa_tb;
     reg_access(1'b1, address, data, unused);
   endtask
 
+  // Reads drive ones on reg_wdata, so that a read with a side effect shows.
   task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
-    reg_access(1'b0, address, 32'd0, data);
+    reg_access(1'b0, address, 32'hFFFF_FFFF, data);
   endtask
 
   task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string what);
@@ -913,11 +914,363 @@ module rufiji_dpa_tb;
     wait_drained(20000);
     check_injection_spent(what);
     check_replay_count(tile, what);
+    expect_register(ADDR_ERR, 32'h1, {what, ", ERR"});
     check_log_entry(ADDR_ERR_FIRST, site, tile, lane, 1'b1, what);
     check_log_entry(ADDR_ERR_LAST, site, tile, lane, 1'b1, what);
-    expect_register(ADDR_ERR, 32'h1, {what, ", ERR"});
     clear_error_log(what);
     shift_kind = 0;
+  endtask
+
+  // UNIFORM LANES
+  // Every lane of every tile gets weight 1 in element 0 of each word, zero elsewhere, at ew = 127. P is then a0
+  // in all 24 lanes, so one crafted beat puts the same case on every tile and lane at once.
+  task automatic submit_uniform_load();
+    logic [63:0] words [TILES][LANES][WORDS];
+    logic [7:0] exponents [TILES][LANES];
+    for (int t = 0; t < TILES; t++) begin
+      for (int l = 0; l < LANES; l++) begin
+        exponents[t][l] = 8'd127;
+        for (int w = 0; w < WORDS; w++) begin
+          words[t][l][w] = 64'd1;
+        end
+      end
+    end
+    submit_load_words(words, exponents);
+  endtask
+
+  // A beat that adds a0 x 2^s to every lane at E = ref_exp. Its other bytes meet zero weights.
+  function automatic beat_t uniform_beat(input int a0, input int shift, input int ref_exp);
+    logic [63:0] data;
+    data = {random_word(), random_word()};
+    data[7:0] = 8'(a0);
+    return make_beat(data, 8'(ref_exp - 127 + shift));
+  endfunction
+
+  task automatic push_uniform(input int a0, input int shift, input int ref_exp);
+    beat_queue.push_back(uniform_beat(a0, shift, ref_exp));
+  endtask
+
+  function automatic int coprime_value();
+    int value;
+    do begin
+      value = random_range(-127, 127);
+    end while (value % 3 == 0 || value % 7 == 0);
+    return value;
+  endfunction
+
+  // Exact kind of a one-shot fault on a uniform beat with s of 0 or 1. With P prime to 21 a wrong select shows
+  // mod 3 at stage 0 and mod 7 at stages 1 to 5. A multiple of 21 keeps both residues, so only the select
+  // comparison sees it.
+  function automatic int uniform_kind(input int site, input bit blind);
+    case (site)
+      0, 1: return KIND_TREE;
+      2: return blind ? KIND_SHIFT : KIND_ALIGN3;
+      3, 4, 5, 6, 7: return blind ? KIND_SHIFT : KIND_ALIGN7;
+      8: return KIND_SHIFT;
+      9: return KIND_ADD;
+      10: return KIND_CLAMP;
+      11: return KIND_OVERFLOW;
+      12: return KIND_EXP_PARITY;
+      13: return KIND_WEIGHT_PARITY;
+      14: return KIND_REPLAY_PARITY;
+      default: return KIND_PORT_PARITY;
+    endcase
+  endfunction
+
+  function automatic beat_t sweep_beat(input bit blind);
+    return uniform_beat(blind ? 21 * random_range(-6, 6) : coprime_value(), random_range(0, 1), 254);
+  endfunction
+
+  // Sweep data. SWEEP_ONES and SWEEP_ZEROS make the value that a residue check reads after the fault all ones or all
+  // zeros (P for sites 0 and 1, the sum for site 9, the value written for site 10 from word 1 on), so that a fault
+  // in any one pair of bits of that residue tree shows.
+  localparam int SWEEP_VISIBLE = 0;
+  localparam int SWEEP_BLIND = 1;
+  localparam int SWEEP_ONES = 2;
+  localparam int SWEEP_ZEROS = 3;
+
+  function automatic beat_t pattern_beat(input int style, input int site, input int word);
+    bit ones;
+    if (style == SWEEP_VISIBLE || style == SWEEP_BLIND) begin
+      return sweep_beat(style == SWEEP_BLIND);
+    end
+    ones = style == SWEEP_ONES;
+    case (site)
+      0: return uniform_beat(ones ? -2 : 1, 0, 254);
+      1: return uniform_beat(ones ? -17 : 16, 0, 254);
+      9: return uniform_beat(word != 0 ? 0 : (ones ? -9 : 8), 0, 254);
+      default: return uniform_beat(word == 0 ? (ones ? -1 : 1) : (ones && word == 1 ? -1 : 0), word == 0 ? 40 : 0, 254);
+    endcase
+  endfunction
+
+  // STALL MONITOR
+  // Beats taken, counted from stall_base, at the first edge after arming at which op_valid meets a low op_ready.
+  bit     stall_armed;
+  longint stall_base;
+  longint stall_beats;
+
+  always @(posedge clk) begin
+    if (stall_armed && op_valid && !op_ready) begin
+      stall_beats = beats_taken - stall_base;
+      stall_armed = 1'b0;
+    end
+  end
+
+  task automatic arm_stall_monitor(input longint base);
+    stall_base = base;
+    stall_beats = -1;
+    stall_armed = 1'b1;
+  endtask
+
+  // UNIFORM CORNER CASES
+  // Each job of uniform beats puts one set of accumulator cases on all 24 lanes. Every block ends at a small
+  // integer, so an error of one in any lane changes an element.
+  typedef struct packed {
+    int a0;
+    int shift;
+  } term_t;
+
+  task automatic uniform_job(input term_t terms [$], input bit carry);
+    submit_job(run_job(254, terms.size() / 4, carry));
+    foreach (terms[i]) begin
+      push_uniform(terms[i].a0, terms[i].shift, 254);
+    end
+  endtask
+
+  task automatic expect_sat(input logic [7:0] expected, input string what);
+    logic [31:0] value;
+    wait_drained(20000);
+    if (model_sat_tiles != expected) begin
+      fail($sformatf("%s: the reference model gives SAT 0x%02h, the case was built for 0x%02h", what, model_sat_tiles, expected));
+    end
+    reg_read(ADDR_SAT, value);
+    if (value != {24'd0, expected}) begin
+      fail($sformatf("%s: SAT 0x%08h, expected 0x%02h", what, value, expected));
+    end
+    reg_write(ADDR_SAT, 32'hFF);
+    reg_write(ADDR_ERR, 32'hF);
+    model_sat_tiles = '0;
+  endtask
+
+  task automatic uniform_sum_cases();
+    term_t terms [$];
+    term_t chain [$];
+    reg_write(ADDR_SAT, 32'hFF);
+    reg_write(ADDR_ERR, 32'hF);
+    model_sat_tiles = '0;
+    submit_uniform_load();
+
+    // sums just inside the negative rail, and right shifts with negative floors
+    terms = '{'{-64, 40}, '{-127, 39}, '{64, 40}, '{127, 39},
+              '{-1, 46}, '{-127, 39}, '{1, 46}, '{127, 39},
+              '{-5, -2}, '{5, -2}, '{-127, -7}, '{127, -1},
+              '{-113, -3}, '{-77, -5}, '{-3, -1}, '{-101, -6},
+              '{-127, -9}, '{-99, -11}, '{-65, -13}, '{-1, -17},
+              '{-128, -19}, '{-127, -21}, '{-7, -20}, '{-127, -8}};
+    uniform_job(terms, 1'b0);
+    expect_sat(8'h00, "sums inside the rail");
+
+    // sums of exactly -2^47, one operand pair per block, and a positive sum of exactly 2^47
+    terms = '{'{-64, 40}, '{-64, 40}, '{64, 40}, '{64, 40},
+              '{-1, 45}, '{-3, 45}, '{1, 45}, '{3, 45},
+              '{-127, 40}, '{-1, 40}, '{127, 40}, '{1, 40},
+              '{-1, 46}, '{-1, 46}, '{1, 46}, '{1, 46},
+              '{-3, 44}, '{-5, 44}, '{3, 44}, '{5, 44},
+              '{64, 40}, '{64, 40}, '{-64, 40}, '{-64, 40}};
+    uniform_job(terms, 1'b0);
+    expect_sat(8'hFF, "sums of -2^47 and 2^47");
+
+    // 2^47 - 1 exactly over four carried blocks, and back to 1
+    chain = '{'{127, 40}, '{127, 33}, '{127, 26}, '{127, 19},
+              '{127, 12}, '{127, 5}, '{31, 0}, '{0, 0},
+              '{-127, 40}, '{-127, 33}, '{-127, 26}, '{-127, 19},
+              '{-127, 12}, '{-127, 5}, '{-31, 0}, '{1, 0}};
+    for (int part = 0; part < 4; part++) begin
+      terms = chain[4 * part : 4 * part + 3];
+      uniform_job(terms, part != 3);
+    end
+    expect_sat(8'h00, "the positive rail reached exactly");
+
+    // the same down to -(2^47 - 1), then one step past each rail
+    for (int part = 0; part < 4; part++) begin
+      terms.delete();
+      for (int i = 0; i < 4; i++) begin
+        terms.push_back('{-chain[4 * part + i].a0, chain[4 * part + i].shift});
+      end
+      uniform_job(terms, part != 3);
+    end
+    expect_sat(8'h00, "the negative rail reached exactly");
+    chain[7] = '{1, 0};
+    chain[15] = '{0, 0};
+    for (int part = 0; part < 4; part++) begin
+      terms = chain[4 * part : 4 * part + 3];
+      uniform_job(terms, part != 3);
+    end
+    expect_sat(8'hFF, "one past the positive rail");
+    for (int part = 0; part < 4; part++) begin
+      terms.delete();
+      for (int i = 0; i < 4; i++) begin
+        terms.push_back('{-chain[4 * part + i].a0, chain[4 * part + i].shift});
+      end
+      uniform_job(terms, part != 3);
+    end
+    expect_sat(8'hFF, "one past the negative rail");
+  endtask
+
+  // FP32 ties on all 24 lanes. With the leading one at bit L, bit L - 7 is the quantizer's round bit and bit
+  // L - 24 the converter's, so a sticky bit far below decides 65 against 64 in the output block. L from 32 to 46
+  // moves the bits across every byte boundary of the converter.
+  task automatic uniform_tie_cases();
+    term_t terms [$];
+    submit_uniform_load();
+    for (int top = 32; top <= 46; top++) begin
+      terms.delete();
+      for (int sign = 1; sign >= -1; sign -= 2) begin
+        terms.push_back('{sign, top});
+        terms.push_back('{sign, top - 7});
+        terms.push_back('{sign, top - 24});
+        terms.push_back('{sign, top - 32});
+        terms.push_back('{sign, top});
+        terms.push_back('{sign, top - 7});
+        terms.push_back('{sign, top - 24});
+        terms.push_back('{0, 0});
+        terms.push_back('{sign, top});
+        terms.push_back('{sign, top - 7});
+        terms.push_back('{sign, top - 23});
+        terms.push_back('{sign, top - 24});
+        terms.push_back('{sign, top});
+        terms.push_back('{sign, top - 7});
+        terms.push_back('{sign, top - 31 + (top % 4)});
+        terms.push_back('{-sign, top - 32});
+      end
+
+      // a negative power of two, and one with a tie just below it
+      terms.push_back('{-1, top});
+      terms.push_back('{0, 0});
+      terms.push_back('{0, 0});
+      terms.push_back('{0, 0});
+      terms.push_back('{-1, top});
+      terms.push_back('{-1, top - 24});
+      terms.push_back('{0, 0});
+      terms.push_back('{0, 0});
+      uniform_job(terms, 1'b0);
+    end
+    wait_drained(40000);
+  endtask
+
+  // Every left shift from 1 to 47 and every right shift from 1 to 24 on all 24 lanes. A left shift by s is
+  // cancelled by two at s - 1, so a wrong distance at either leaves a large value, and each block ends at 1.
+  // Right shifts of -127, 127 and -1 floor to -2 together, where truncation toward zero would give 0 or -1.
+  task automatic uniform_shift_cases();
+    term_t terms [$];
+    submit_uniform_load();
+    for (int shift = 1; shift <= 47; shift++) begin
+      terms.push_back('{shift >= 46 ? 1 : (random_range(0, 1) ? 1 : -1) * random_range(1, 3), shift});
+      terms.push_back('{-terms[terms.size() - 1].a0, shift - 1});
+      terms.push_back('{-terms[terms.size() - 2].a0, shift - 1});
+      terms.push_back('{1, 0});
+    end
+    terms.push_back('{0, 0});
+    terms.push_back('{0, 0});
+    terms.push_back('{0, 0});
+    terms.push_back('{1, 0});
+    uniform_job(terms, 1'b0);
+    terms.delete();
+    for (int distance = 1; distance <= 24; distance++) begin
+      terms.push_back('{-127, -distance});
+      terms.push_back('{127, -distance});
+      terms.push_back('{-1, -distance});
+      terms.push_back('{random_range(-1, 1), 0});
+    end
+    uniform_job(terms, 1'b0);
+    wait_drained(40000);
+  endtask
+
+  // ALIGNMENT BOUNDARIES
+  // Elements 0 to 6 of every weight word are -128 and element 7 is 1, so P = -128 x (a0 + ... + a6) + a7 reaches
+  // any value from -113792 to 114815. For every s from 30 to 46 and m = 47 - s, every partial sum -2^m + 2^k fits
+  // and every -2^j and 2^j from bit m up saturates, on all 24 lanes. Each block then comes back to 0.
+  function automatic bit boundary_fits(input int partial);
+    return partial >= -889 * 128 && partial <= 896 * 128 + 127;
+  endfunction
+
+  function automatic beat_t boundary_beat(input int partial, input int shift);
+    logic [63:0] data;
+    int low;
+    int rest;
+    int part;
+    low = partial & 127;
+    rest = -((partial - low) / 128);
+    for (int i = 0; i < 7; i++) begin
+      part = rest / (7 - i);
+      part = part > 127 ? 127 : (part < -128 ? -128 : part);
+      data[8*i +: 8] = 8'(part);
+      rest -= part;
+    end
+    data[63:56] = 8'(low);
+    return make_beat(data, 8'(127 + shift));
+  endfunction
+
+  task automatic push_boundary_block(input int first, input int shift, input int middle, input int last, input int last_shift);
+    beat_queue.push_back(boundary_beat(first, shift));
+    beat_queue.push_back(boundary_beat(middle, shift));
+    beat_queue.push_back(boundary_beat(middle, shift));
+    beat_queue.push_back(boundary_beat(last, last_shift));
+  endtask
+
+  task automatic boundary_cases();
+    logic [63:0] words [TILES][LANES][WORDS];
+    logic [7:0] exponents [TILES][LANES];
+    int blocks;
+    int top;
+    for (int t = 0; t < TILES; t++) begin
+      for (int l = 0; l < LANES; l++) begin
+        exponents[t][l] = 8'd127;
+        for (int w = 0; w < WORDS; w++) begin
+          words[t][l][w] = 64'h0180_8080_8080_8080;
+        end
+      end
+    end
+    submit_load_words(words, exponents);
+    wait_drained(20000);
+
+    blocks = 0;
+    for (int shift = 30; shift <= 46; shift++) begin
+      top = 47 - shift;
+      for (int k = 0; k < top; k++) begin
+        if (boundary_fits(-(1 << top) + (1 << k))) begin
+          blocks++;
+        end
+        if (boundary_fits((1 << top) - (1 << k))) begin
+          blocks++;
+        end
+      end
+      for (int j = top; j <= 17; j++) begin
+        if (boundary_fits(1 << j)) begin
+          blocks += 2;
+        end
+      end
+    end
+    submit_job(run_job(254, blocks, 1'b0));
+    for (int shift = 30; shift <= 46; shift++) begin
+      top = 47 - shift;
+      for (int k = 0; k < top; k++) begin
+        if (boundary_fits(-(1 << top) + (1 << k))) begin
+          push_boundary_block(-(1 << top) + (1 << k), shift, 1 << (top - 1), -(1 << k), shift);
+        end
+        if (boundary_fits((1 << top) - (1 << k))) begin
+          push_boundary_block((1 << top) - (1 << k), shift, -(1 << (top - 1)), 1 << k, shift);
+        end
+      end
+      for (int j = top; j <= 17; j++) begin
+        if (boundary_fits(1 << j)) begin
+          push_boundary_block(-(1 << j), shift, 1 << (top - 1), -1, 0);
+          push_boundary_block(1 << j, shift, -(1 << (top - 1)), 1, 0);
+        end
+      end
+    end
+    wait_drained(40000);
+    $display("saturate: %0d alignment boundary blocks on every lane", blocks);
   endtask
 
   // TEST: DIRECTED VECTORS
@@ -990,6 +1343,12 @@ module rufiji_dpa_tb;
     expect_register(ADDR_SAT, vector_sat[job_count], "SAT after the vectors");
     expect_register(ADDR_ERR, vector_sat[job_count] != 0 ? 32'h8 : 32'h0, "ERR after the vectors");
     $display("arith: %0d jobs, %0d beats, %0d output blocks matched", job_count, beat_count, blocks_received);
+
+    // rounding ties on every tile and lane, against the reference model
+    compare_to_vectors = 1'b0;
+    uniform_tie_cases();
+    uniform_shift_cases();
+    $display("arith: rounding ties and every shift distance on every lane, %0d output blocks matched", blocks_received);
   endtask
 
   // TEST: RANDOM JOBS
@@ -1101,6 +1460,208 @@ module rufiji_dpa_tb;
     $display("workload: %0d beats, %0d output blocks matched", 4 * BLOCKS, blocks_received);
   endtask
 
+  // Every site from first_site to last_site on every tile and lane, one-shot, in a running stream of uniform beats
+  // of one sweep style. Consecutive faults hit different tiles, so each one changes ERR_LAST, which is polled until
+  // it does.
+  task automatic kind_sweep(input int style, input int first_site, input int last_site, input int blocks, input int aim);
+    longint job_base;
+    longint target;
+    logic [31:0] entry;
+    logic [31:0] expected;
+    logic [31:0] previous;
+    logic [31:0] first_entry;
+    int polls;
+    int count;
+    bit blind;
+    string what;
+    string names [4] = '{"visible", "blind", "all-ones", "all-zeros"};
+    blind = style == SWEEP_BLIND;
+    ready_mode = READY_HIGH;
+    valid_percent = aim < 0 ? 15 : 25;
+    clear_error_log("kind sweep");
+    previous = 32'd0;
+    first_entry = 32'd0;
+    count = 0;
+    job_base = beats_taken + beat_queue.size();
+    submit_job(run_job(254, blocks, 1'b0));
+    for (int i = 0; i < 4 * blocks; i++) begin
+      beat_queue.push_back(pattern_beat(style, first_site, i % WORDS));
+    end
+
+    for (int site = first_site; site <= last_site; site++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int tile = 0; tile < TILES; tile++) begin
+          what = $sformatf("%s site %0d on tile %0d lane %0d", names[style], site, tile, lane);
+
+          // an aimed fault waits for a pause in front of the next beat of word `aim`
+          if (aim >= 0) begin
+            target = beats_taken + 1;
+            while ((target - job_base) % WORDS != aim) begin
+              target++;
+            end
+            pause_before(target, 4000);
+          end
+          arm_injection(tile, lane, site, 1'b0);
+          resume_stream();
+          expected = log_entry(uniform_kind(site, blind), tile, lane);
+          polls = 0;
+          do begin
+            reg_read(ADDR_ERR_LAST, entry);
+            polls++;
+            if (polls > 40 || model_beats_left() == 0) begin
+              fail($sformatf("%s: ERR_LAST stays 0x%08h", what, entry));
+            end
+          end while (entry == previous);
+          if (entry != expected) begin
+            fail($sformatf("%s: ERR_LAST 0x%08h, expected 0x%08h", what, entry, expected));
+          end
+          if (count == 0) begin
+            first_entry = expected;
+          end
+          previous = entry;
+          count++;
+          expected_rpl[tile]++;
+        end
+      end
+    end
+
+    valid_percent = 100;
+    wait_drained(40000);
+    check_injection_spent("kind sweep");
+    check_replay_counts($sformatf("after the %s kind sweep", names[style]));
+    expect_register(ADDR_ERR, 32'h1, "ERR after the kind sweep");
+    expect_register(ADDR_ERR, 32'h1, "ERR read twice after the kind sweep");
+    expect_register(ADDR_ERR_FIRST, first_entry, "ERR_FIRST after the kind sweep");
+    clear_error_log("kind sweep");
+    $display("replay: %0d %s faults, each logged with its exact kind, tile and lane", count, names[style]);
+  endtask
+
+  // A RUN job of uniform beats whose stream starts `offset` cycles after a reg_clk edge, with the fault armed from
+  // `edges` reg_clk edges after that one. The fault then meets a beat at a fixed distance into a gapless stream.
+  task automatic gapless_case(input int offset, input int edges, input int tile, input int lane, input int site,
+                              input ready_mode_t mode, input int blocks, output longint stalled);
+    longint base;
+    string what;
+    what = $sformatf("gapless stream, offset %0d, %0d edges, site %0d on tile %0d lane %0d", offset, edges, site, tile, lane);
+    base = beats_taken;
+    ready_mode = mode;
+    valid_percent = 100;
+    beat_limit = base;
+    submit_job(run_job(254, blocks, 1'b0));
+    for (int i = 0; i < 4 * blocks; i++) begin
+      beat_queue.push_back(sweep_beat(1'b0));
+    end
+    while (!op_ready) begin
+      @(posedge clk);
+    end
+    @(posedge reg_clk);
+    wait_cycles(offset);
+    arm_stall_monitor(base);
+    resume_stream();
+    repeat (edges) @(posedge reg_clk);
+    arm_injection(tile, lane, site, 1'b0);
+    wait_beats_or_blocked(base + 4 * blocks, 60, 4000);
+    stalled = stall_beats;
+    ready_mode = READY_HIGH;
+    expected_rpl[tile]++;
+    wait_drained(20000);
+    check_injection_spent(what);
+    check_replay_count(tile, what);
+    expect_register(ADDR_ERR_LAST, log_entry(uniform_kind(site, 1'b0), tile, lane), what);
+    clear_error_log(what);
+  endtask
+
+  // Replays on every word of a gapless stream. The hold stops the stream a fixed number of beats after the faulted
+  // one, which a paused case with a known beat measures, so each gapless case tells which word it hit.
+  task automatic gapless_words();
+    longint base;
+    longint stalled;
+    longint distance;
+    longint faulted;
+    bit [3:0] words_hit;
+    int index;
+
+    base = beats_taken;
+    ready_mode = READY_HIGH;
+    valid_percent = 100;
+    beat_limit = base + 13;
+    submit_job(run_job(254, 8, 1'b0));
+    for (int i = 0; i < 32; i++) begin
+      beat_queue.push_back(sweep_beat(1'b0));
+    end
+    pause_before(base + 13, 4000);
+    arm_injection(4, 1, 9, 1'b0);
+    arm_stall_monitor(base);
+    resume_stream();
+    wait_drained(20000);
+    expected_rpl[4]++;
+    check_replay_count(4, "paused fault on beat 13");
+    expect_register(ADDR_ERR_LAST, log_entry(KIND_ADD, 4, 1), "paused fault on beat 13");
+    clear_error_log("paused fault on beat 13");
+    if (stall_beats < 14) begin
+      fail($sformatf("the hold after a fault on beat 13 stopped the stream after %0d beats", stall_beats));
+    end
+    distance = stall_beats - 13;
+
+    words_hit = '0;
+    index = 0;
+    for (int edges = 1; edges <= 2; edges++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        gapless_case(offset, edges, index % TILES, index % LANES, index % 13, READY_HIGH, 16, stalled);
+        faulted = stalled - distance;
+        $display("replay: gapless case %0d, offset %0d, %0d edges: fault on beat %0d", index, offset, edges, faulted);
+        if (stalled < 0 || faulted < 0) begin
+          fail($sformatf("gapless case %0d: the stream never stalled", index));
+        end
+        words_hit[faulted % 4] = 1'b1;
+        index++;
+      end
+    end
+    if (words_hit != 4'hF) begin
+      fail($sformatf("the gapless cases hit words 0x%h only", words_hit));
+    end
+    $display("replay: the hold stops a gapless stream %0d beats after the faulted one; %0d gapless cases hit every word",
+             distance, index);
+  endtask
+
+  // A 12-block job with res_ready low from its start. The stream stalls on the freeze, then res_ready rises.
+  task automatic frozen_job(input longint position, input int tile, input int lane, input int site, input bit inject,
+                            output longint stalled, input string what);
+    longint base;
+    logic [31:0] status;
+    base = beats_taken;
+    ready_mode = READY_LOW;
+    valid_percent = 100;
+    beat_limit = inject ? base + position : UNLIMITED;
+    submit_run(252, 12, 1'b0, 120, 10, 0);
+    arm_stall_monitor(base);
+    if (inject) begin
+      wait_beats_or_blocked(base + position, 60, 4000);
+      wait_cycles(4);
+      arm_injection(tile, lane, site, 1'b0);
+      resume_stream();
+    end
+    wait_beats_or_blocked(base + 48, 60, 4000);
+    stalled = beats_taken - base;
+    if (blocked_cycles >= 60) begin
+      reg_read(ADDR_STATUS, status);
+      if (inject ? (status & 32'h11) != 32'h11 : status != 32'h11) begin
+        fail($sformatf("%s: STATUS 0x%08h while the output is stalled", what, status));
+      end
+    end
+    ready_mode = READY_HIGH;
+    if (inject) begin
+      expected_rpl[tile]++;
+    end
+    wait_drained(20000);
+    if (inject) begin
+      check_injection_spent(what);
+      check_replay_count(tile, what);
+      check_log_entry(ADDR_ERR_LAST, site, tile, lane, 1'b1, what);
+      clear_error_log(what);
+    end
+  endtask
+
   // TEST: REPLAY
   task automatic test_replay();
     int aims [11] = '{24, 26, 28, 32, 26, 27, 28, 29, 30, 31, 32};
@@ -1110,6 +1671,10 @@ module rufiji_dpa_tb;
     int early;
     logic [31:0] status;
     int other;
+    longint settled;
+    longint stalled;
+    int index;
+    int residue_sites [4] = '{0, 1, 9, 10};
     stimulus_state = 64'h5EED_0000_0000_0003;
     valid_state = 64'h3;
     ready_state = 64'h4;
@@ -1242,6 +1807,49 @@ module rufiji_dpa_tb;
       clear_error_log("stall after failure");
     end
     check_replay_counts("after the stalls");
+
+    // res_ready low from the start of a 12-block job, without a fault and with one on word 3 of a block
+    frozen_job(0, 0, 0, 0, 1'b0, settled, "res_ready low, no fault");
+    $display("replay: with res_ready low from the start the stream settles after beat %0d", settled);
+    for (int position = 3; position < settled + 4; position += 4) begin
+      frozen_job(position, (position / 4) % TILES, position % LANES, position % 8 == 3 ? 9 : 0, 1'b1, stalled,
+                 $sformatf("res_ready low, fault on beat %0d", position));
+    end
+
+    // one fault on tile 2 per job, at beats 24 to 35, then every other tile's own freeze
+    for (int position = 24; position <= 35; position++) begin
+      frozen_job(position, 2, position % LANES, position % 2 ? 0 : 9, 1'b1, stalled,
+                 $sformatf("res_ready low, tile 2 armed at beat %0d", position));
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int position = 29; position <= 37 && tile != 2; position += 8) begin
+        frozen_job(position, tile, position % LANES, 9, 1'b1, stalled,
+                   $sformatf("res_ready low, tile %0d armed at beat %0d", tile, position));
+      end
+    end
+    check_replay_counts("after the frozen jobs");
+
+    // faults on a gapless stream, with the arm swept across the freeze one cycle at a time
+    submit_uniform_load();
+    wait_drained(20000);
+    gapless_words();
+    index = 0;
+    for (int edges = 3; edges <= 6; edges++) begin
+      for (int offset = 0; offset < 6; offset++) begin
+        gapless_case(offset, edges, (index + 3) % TILES, index % LANES, index % 13, READY_LOW, 16, stalled);
+        $display("replay: res_ready low, offset %0d, %0d edges: stream stalled after beat %0d", offset, edges, stalled);
+        index++;
+      end
+    end
+    check_replay_counts("after the gapless cases");
+
+    // every site on every tile and lane
+    kind_sweep(SWEEP_VISIBLE, 0, 12, 1300, -1);
+    kind_sweep(SWEEP_BLIND, 2, 7, 600, -1);
+    foreach (residue_sites[i]) begin
+      kind_sweep(SWEEP_ONES, residue_sites[i], residue_sites[i], 300, 1);
+      kind_sweep(SWEEP_ZEROS, residue_sites[i], residue_sites[i], 300, 1);
+    end
     for (int t = 0; t < TILES; t++) begin
       reg_write(ADDR_RPL_COUNT + 8'(t), 32'hFFFF_FFFF);
       expected_rpl[t] = 0;
@@ -1341,6 +1949,84 @@ module rufiji_dpa_tb;
     recover(what);
   endtask
 
+  // A fatal fault on the first beat of a RUN job of uniform beats, after a reset and a fresh LOAD.
+  task automatic fatal_sweep_case(input int tile, input int lane, input int site, input bit persistent);
+    logic [31:0] status;
+    logic [31:0] first;
+    logic [31:0] last;
+    string what;
+    what = $sformatf("%s site %0d on tile %0d lane %0d", persistent ? "persistent" : "one-shot", site, tile, lane);
+    core_reset(4);
+    ready_mode = READY_HIGH;
+    valid_percent = 100;
+    submit_uniform_load();
+    arm_injection(tile, lane, site, persistent);
+    submit_job(run_job(254, 3, 1'b0));
+    for (int i = 0; i < 12; i++) begin
+      beat_queue.push_back(sweep_beat(1'b0));
+    end
+    wait_fatal(what);
+    reg_read(ADDR_STATUS, status);
+    if (status[23:16] != 8'(1 << tile) || status[15:8] != 8'(1 << tile) || status[3:2] != 2'b11) begin
+      fail($sformatf("%s: STATUS 0x%08h", what, status));
+    end
+    reg_read(ADDR_ERR_FIRST, first);
+    reg_read(ADDR_ERR_LAST, last);
+    if (persistent) begin
+      if (first != log_entry(uniform_kind(site, 1'b0), tile, lane) || last != log_entry(KIND_REPLAY_LIMIT, tile, lane)) begin
+        fail($sformatf("%s: ERR_FIRST 0x%08h, ERR_LAST 0x%08h", what, first, last));
+      end
+      expect_register(ADDR_RPL_COUNT + 8'(tile), 32'd3, {what, ", RPL_COUNT"});
+    end else if (site == 13) begin
+      if (first != log_entry(KIND_WEIGHT_PARITY, tile, lane) || last != first) begin
+        fail($sformatf("%s: ERR_FIRST 0x%08h, ERR_LAST 0x%08h", what, first, last));
+      end
+    end else begin
+      if (!first[31] || first[6:4] != 3'(tile) || !last[31] || last[11:8] != 4'(uniform_kind(site, 1'b0))
+          || last[6:4] != 3'(tile)) begin
+        fail($sformatf("%s: ERR_FIRST 0x%08h, ERR_LAST 0x%08h", what, first, last));
+      end
+    end
+  endtask
+
+  // A tile's weight parity error and an op_par error a few beats later, so that the two reach the log on
+  // nearby edges and, for one distance, on the same one. Two events on one edge may be logged in either order.
+  // A bad beat taken once the tile has stopped the array may stay in T0 unlogged, as nothing leaves T0 then.
+  task automatic fatal_port_and_tile(input int distance);
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] tile_entry;
+    longint base;
+    string what;
+    what = $sformatf("op_par error %0d beats after a weight parity error", distance);
+    core_reset(4);
+    ready_mode = READY_HIGH;
+    valid_percent = 100;
+    submit_uniform_load();
+    arm_injection(5, 2, 13, 1'b0);
+    base = beats_taken + beat_queue.size();
+    submit_job(run_job(254, 4, 1'b0));
+    for (int i = 0; i < 16; i++) begin
+      beat_queue.push_back(sweep_beat(1'b0));
+    end
+    beat_queue[distance][72] = ~beat_queue[distance][72];
+    wait_fatal(what);
+    wait_cycles(20);
+    tile_entry = log_entry(KIND_WEIGHT_PARITY, 5, 2);
+    reg_read(ADDR_ERR_FIRST, first);
+    reg_read(ADDR_ERR_LAST, last);
+    $display("fatal: %s, %0d beats taken, ERR_FIRST 0x%08h, ERR_LAST 0x%08h", what, beats_taken - base, first, last);
+    if (beats_taken - base <= distance) begin
+      if (first != tile_entry || last != tile_entry) begin
+        fail($sformatf("%s, not taken: ERR_FIRST 0x%08h, ERR_LAST 0x%08h", what, first, last));
+      end
+    end else if (!(first == tile_entry && last == tile_entry)
+                 && !(first == tile_entry && last[31] && last[11:8] == 4'(KIND_PORT_PARITY))
+                 && !(last == tile_entry && first[31] && first[11:8] == 4'(KIND_PORT_PARITY))) begin
+      fail($sformatf("%s: ERR_FIRST 0x%08h, ERR_LAST 0x%08h", what, first, last));
+    end
+  endtask
+
   task automatic test_fatal();
     longint base;
     longint received;
@@ -1386,11 +2072,26 @@ module rufiji_dpa_tb;
     end
     check_stopped("op_par error");
     recover("op_par error");
-    $display("fatal: 7 fatal cases recovered, %0d output blocks matched", blocks_received);
+
+    // every fatal cause on every tile and lane
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        fatal_sweep_case(tile, lane, 13, 1'b0);
+        fatal_sweep_case(tile, lane, (3 * tile + lane) % 13, 1'b1);
+      end
+      fatal_sweep_case(tile, tile % LANES, 14, 1'b0);
+      fatal_sweep_case(tile, (tile + 1) % LANES, 15, 1'b0);
+    end
+    for (int distance = 3; distance <= 6; distance++) begin
+      fatal_port_and_tile(distance);
+    end
+    recover("the fatal sweep");
+    $display("fatal: 7 fatal cases recovered, every fatal cause on every tile and lane, %0d output blocks matched", blocks_received);
   endtask
 
   // TEST: JOB SEQUENCING
   task automatic test_jobs();
+    logic [31:0] job_patterns [3] = '{32'hFFFF_07FF, 32'h5555_0555, 32'hAAAA_02AA};
     logic [31:0] status;
     logic [31:0] err;
     longint base;
@@ -1462,6 +2163,12 @@ module rufiji_dpa_tb;
     if (err[2:0] != 3'b100) begin
       fail($sformatf("ERR 0x%08h after a queue overrun, expected bit 2 alone", err));
     end
+
+    // every used bit of JOB reads back from writes that the full queue drops
+    foreach (job_patterns[i]) begin
+      reg_write(ADDR_JOB, job_patterns[i]);
+      expect_register(ADDR_JOB, job_patterns[i], "JOB after a dropped write");
+    end
     reg_write(ADDR_ERR, 32'h4);
     reg_read(ADDR_ERR, err);
     if (err[2]) begin
@@ -1473,10 +2180,7 @@ module rufiji_dpa_tb;
     expect_register(ADDR_JOBS_DONE, 32'(jobs), "JOBS_DONE after the overrun");
     expect_register(ADDR_STATUS, 32'd0, "STATUS when idle");
 
-    reg_read(ADDR_JOB, status);
-    if (status != run_job(200, 5, 1'b0) && status != run_job(252, 2, 1'b0)) begin
-      fail($sformatf("JOB reads 0x%08h, neither of the last two values written", status));
-    end
+    expect_register(ADDR_JOB, job_patterns[2], "JOB after the queued jobs ran");
 
     // unused bits read 0
     submit_job(run_job(254, 0, 1'b0) | 32'h0000_F800);
@@ -1639,6 +2343,10 @@ module rufiji_dpa_tb;
       end
       check_replay_counts($sformatf("sum saturation %0d", pass));
     end
+
+    // the same sum cases on every tile and lane, and every alignment boundary
+    uniform_sum_cases();
+    boundary_cases();
     $display("saturate: %0d output blocks matched", blocks_received);
   endtask
 
