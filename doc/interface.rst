@@ -148,6 +148,8 @@ error is pending. It is low during reset and in the first cycle after
 
 A beat with a parity error at ``op_par`` is taken, logged with kind
 ``PORT_PARITY`` and makes the array fatal. It is not forwarded to the tiles.
+Where a tile has already turned fatal, the hold keeps such a beat in the input
+register, and only the tile's error is logged.
 
 Jobs
 ----
@@ -270,7 +272,7 @@ a side effect.
      - ``RPL_COUNT``\ t
      - RO, write clears
      - 0
-     - [15:0] failed verdicts of tile t, saturating at 0xFFFF
+     - [15:0] errors reported by tile t, saturating at 0xFFFF
    * - 0x10
      - ``JOBS_DONE``
      - RO
@@ -284,6 +286,10 @@ is active, and its first beat is taken after the array has drained. Reading
 a job becomes active until it has drained, bit 1 while a job waits in the
 queue. A job is completed, and ``JOBS_DONE`` counts it, when it has drained. Its
 output blocks may still be in the quantizer or the output FIFO.
+
+``RPL_COUNT`` counts every error a tile reports: each failed verdict, and each
+fatal cause. Injection site 14 therefore counts twice, once for the forced
+failure and once for the parity error on reissue.
 
 Writing 1 to ``ERR`` bit 0 also clears ``ERR_FIRST`` and ``ERR_LAST``. An error
 logged in the same cycle as such a write is kept. Where several tiles report in

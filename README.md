@@ -25,6 +25,8 @@ tile-route-2); runs/runs.rst names the run behind each one.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained RUN job | 192 MACs a cycle | 192.00 | bench `test=workload` |
+| RTL coverage, all runs | 90% of lines and branches | 99.8% and 99.0% | signoff coverage, top level |
+| Mutants caught | 26 of 30 and 14 of 20 | passed on three draws | signoff mutants, top level |
 | Tile setup slack at SS, placed | >= -45 ps | -5.8 ps | tile placement, CI run |
 | Tile setup slack at SS, signed off | >= 0 | -41.05 ps, open | tile-route-2 sign-off |
 | Tile hold, slow and fast corners | >= 0 | met | tile-route-2 sign-off |
