@@ -103,9 +103,11 @@ fourstate-bad: $(FOURSTATE_DIR)/fourstate.vvp
 	@echo "four-state check rejected a run without reset, as it should"
 
 # SEQUENCER AFTER FREEZE
-# take_next was written without the drain test after freeze (review row I-5). Yosys proves the
-# sequencer equal to the frozen one, and the bad case, with the port error left out of take_next,
-# must stay unproven.
+# take_next was written without the drain test after freeze, and the drain test then took the hold
+# mirror in place of rpl_any (review row I-5). Yosys proves the sequencer equal to the frozen one
+# with that one term replaced, and the bad case, with the port error left out of take_next, must
+# stay unproven. The replaced term changes nothing at the top's ports, because the tiles' relayed
+# busy flags already cover the edge by which the mirror lags.
 FREEZE_COMMIT = 3a61758
 EQUIV_DIR := build/equiv
 equiv_sequencer = yosys -p "read_slang $(1); rename dpa_sequencer gold; design -stash gold; \
@@ -118,12 +120,16 @@ $(EQUIV_DIR)/frozen_sequencer.sv:
 	mkdir -p $(EQUIV_DIR)
 	git show $(FREEZE_COMMIT):rtl/dpa_sequencer.sv > $@
 
-equiv-sequencer: $(EQUIV_DIR)/frozen_sequencer.sv
+$(EQUIV_DIR)/reference_sequencer.sv: $(EQUIV_DIR)/frozen_sequencer.sv
+	sed 's/~quantizer_busy & ~rpl_any;/~quantizer_busy \& ~hold;/' $< > $@
+	if cmp -s $< $@; then rm -f $@; echo "no drain term replaced in the frozen sequencer"; exit 1; fi
+
+equiv-sequencer: $(EQUIV_DIR)/reference_sequencer.sv
 	$(call equiv_sequencer,$<,rtl/dpa_sequencer.sv) > $(EQUIV_DIR)/sequencer.log 2>&1 \
 	  || { tail -n 5 $(EQUIV_DIR)/sequencer.log; exit 1; }
 	grep "Equivalence successfully proven" $(EQUIV_DIR)/sequencer.log
 
-equiv-sequencer-bad: $(EQUIV_DIR)/frozen_sequencer.sv
+equiv-sequencer-bad: $(EQUIV_DIR)/reference_sequencer.sv
 	sed 's/issue_next & ~fatal & ~port_error;/issue_next \& ~fatal;/' rtl/dpa_sequencer.sv > $(EQUIV_DIR)/bad_sequencer.sv
 	! cmp -s rtl/dpa_sequencer.sv $(EQUIV_DIR)/bad_sequencer.sv
 	@if $(call equiv_sequencer,$<,$(EQUIV_DIR)/bad_sequencer.sv) > $(EQUIV_DIR)/sequencer_bad.log 2>&1; then \

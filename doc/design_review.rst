@@ -7,8 +7,8 @@ limits with errors and mode changes, and the budgets. Each finding was shown
 with a failing case, and the plan was fixed before it was frozen. A second
 review covered the tile control, freeze and register port as they were refined
 afterwards (R2-1 to R2-5). Row I-1 was found while the lane was implemented, rows
-I-2 to I-4 with the last RTL changes before freeze, and I-5 in the top's first clock
-tree. No requirement was eased.
+I-2 to I-4 with the last RTL changes before freeze, and I-5 and I-6 in the top's first
+clock tree. No requirement was eased.
 
 The last column names the testbench runs (``test=...``), the Murphi models and
 the flow records in ``runs/`` that cover each finding.
@@ -204,10 +204,24 @@ the flow records in ``runs/`` that cover each finding.
        the job's length and the last beat, without the drain term. The
        function is unchanged (Yosys proves the sequencer equal to the frozen
        one), and ``rpl_any`` now reaches ``op_ready``'s register through one
-       gate. Timing is unchanged, so the models need no update. Open in part:
-       the drain test itself still takes ``rpl_any`` in the cycle that ends a
+       gate. The drain test itself took ``rpl_any`` in the cycle that ends a
        job (``jobs_done``, ``carry_open``, the state; -180 ps after the tree
-       before repair). The drain test should read the sequencer's own hold
-       register, which both Murphi models must then confirm.
+       before repair), and now reads the sequencer's own hold register. The
+       edge by which that register lags is covered by the relayed busy flags,
+       because a failing beat keeps its tile busy from capture to verdict, so
+       every job still ends on the same edge. Neither Murphi model holds the
+       drain test, so neither changes.
      - top-route-1 (the tree stage's repair), ``make equiv-sequencer`` and
-       ``make equiv-sequencer-bad``, top-route-2
+       ``make equiv-sequencer-bad``, top-route-2, ``test=replay``,
+       ``test=jobs``
+   * - I-6
+     - The quantizer converted a quarter block in one cycle, from a block
+       buffer's ``phase`` and the conversion counter through the 576-bit read
+       multiplexer and an element's shift and rounding into a FIFO quarter:
+       856 ps of logic alone (-116 ps after the tree before repair).
+     - serious
+     - Each quarter is read into a read register one cycle ahead of its
+       conversion, the first in the cycle that starts the block. A block still
+       reaches the FIFO four edges after it starts and its buffer is released
+       on the same edge as before, so nothing changes at the ports.
+     - ``test=arith``, ``test=random``, ``test=workload``

@@ -641,6 +641,11 @@ Derived sizes and margins
   cycle longer. The freeze compares block indices with the oldest block that
   holds a buffer, and a later release only makes it more cautious, so the
   freeze rule holds as before.
+* Conversion: each quarter of a block is read into a register one cycle before
+  its eight elements are converted, the first quarter in the cycle that starts
+  the block, so the read multiplexer over 576 entry bits and the element's
+  shift and rounding take a cycle each. The FIFO is still written in the four
+  cycles after the start, as before.
 * Quantizer storage: four buffers of 32 entries of 18 bits, 2,304 bits, where
   full FP32 entries would take 4,096.
 * Output: one 264-bit block every 5.33 cycles on average against one a cycle at

@@ -173,6 +173,7 @@ module dpa_quantizer #(
   logic [3:0]   free;
   logic [3:0]   pad_set;
   logic [1:0]   convert_quarter;
+  logic [1:0]   read_quarter;
 
   for (genvar t = 0; t < 8; t++) begin : g_route
     logic [1:0] slot;
@@ -217,7 +218,7 @@ module dpa_quantizer #(
       .pad_set        (pad_set[s]),
       .pad_from       (last_fill),
       .read_select    (base[1:0] == 2'(s)),
-      .read_quarter   (convert_quarter),
+      .read_quarter   (read_quarter),
       .read_entry     (read_entry[s]),
       .read_filled    (read_filled[s]),
       .max_exp        (max_exp[s]),
@@ -228,6 +229,10 @@ module dpa_quantizer #(
   // CONVERSION
   // The oldest block starts once it is complete and its FIFO entry is free.
   // The shared exponent is registered first, then eight elements go out a cycle.
+  // Each quarter is read one cycle ahead of its conversion into the read
+  // register, the first in the cycle that starts the block, so the buffers'
+  // read multiplexer and the element take a cycle each. read_quarter is
+  // therefore convert_quarter + 1 while converting, and 0 otherwise.
   logic        converting;
   logic [7:0]  shared_exp;
   logic [8:0]  shift_base;
@@ -245,6 +250,7 @@ module dpa_quantizer #(
     if (rst) begin
       converting      <= 1'b0;
       convert_quarter <= '0;
+      read_quarter    <= '0;
       shared_exp      <= '0;
       shift_base      <= '0;
       base            <= '0;
@@ -252,10 +258,14 @@ module dpa_quantizer #(
       if (start) begin
         converting      <= 1'b1;
         convert_quarter <= '0;
+        read_quarter    <= 2'd1;
         shared_exp      <= (oldest_max > 8'd6) ? oldest_max - 8'd6 : 8'd0;
         shift_base      <= (oldest_max > 8'd6) ? {1'b0, oldest_max} + 9'd1 : 9'd7;
       end else if (converting) begin
         convert_quarter <= convert_quarter + 2'd1;
+        if (read_quarter != 2'd0) begin
+          read_quarter <= read_quarter + 2'd1;
+        end
         if (last_quarter) begin
           converting <= 1'b0;
           base       <= base + 4'd1;
@@ -268,8 +278,20 @@ module dpa_quantizer #(
     assign free[s] = last_quarter & (base[1:0] == 2'(s));
   end
 
-  assign convert_entry  = read_entry[0] | read_entry[1] | read_entry[2] | read_entry[3];
-  assign convert_filled = read_filled[0] | read_filled[1] | read_filled[2] | read_filled[3];
+  // READ REGISTER
+  logic read_clk;
+
+  dpa_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (start | (read_quarter != 2'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    convert_entry  <= read_entry[0] | read_entry[1] | read_entry[2] | read_entry[3];
+    convert_filled <= read_filled[0] | read_filled[1] | read_filled[2] | read_filled[3];
+  end
 
   for (genvar e = 0; e < 8; e++) begin : g_element
     dpa_quant_element u_element (

@@ -91,7 +91,11 @@ module dpa_sequencer #(
 
   // DRAIN
   // Busy flags reach this point two edges after the beat leaves T2, so the
-  // array counts as drained only after four quiet cycles.
+  // array counts as drained only after four quiet cycles. The test reads the
+  // hold mirror and not rpl_any, so that the gather across the array ends in a
+  // register. The edge that the mirror lags is covered by pending, because the
+  // failing beat keeps its tile busy from capture to verdict and the relay
+  // carries rpl_req itself after that.
   logic       pending;
   logic       tiles_fatal;
   logic       quiet;
@@ -114,7 +118,7 @@ module dpa_sequencer #(
     end
   end
 
-  assign quiet   = ~t0_valid & ~t1_valid & ~t2_valid & ~pending & ~quantizer_busy & ~rpl_any;
+  assign quiet   = ~t0_valid & ~t1_valid & ~t2_valid & ~pending & ~quantizer_busy & ~hold;
   assign drained = quiet & (quiet_count == 3'd4);
 
   // FATAL STATE
