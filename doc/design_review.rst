@@ -210,7 +210,7 @@ the flow records in ``runs/`` that cover each finding.
        edge by which that register lags is covered by the relayed busy flags,
        because a failing beat keeps its tile busy from capture to verdict, so
        every job still ends on the same edge. Neither Murphi model holds the
-       drain test, so neither changes.
+       drain test yet, so neither has confirmed it.
      - top-route-1 (the tree stage's repair), ``make equiv-sequencer`` and
        ``make equiv-sequencer-bad``, top-route-2, ``test=replay``,
        ``test=jobs``

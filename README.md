@@ -25,12 +25,14 @@ checks, no flat timing and no summed drop yet. The figures below name what was m
 ## RTL freeze
 
 The RTL is frozen at commit 3a61758 ("Register the tile's parity errors and rst, pipeline
-the quantizer's running maximum, remove dead logic"). One later change touches `rtl/`: the
-sequencer's `take_next` is written without the drain test, which cannot act in the states that
-issue (review row I-5). It keeps the function, as `make equiv-sequencer` proves against the
-frozen file, and takes the replay gather off `op_ready`'s path. The tile's RTL is unchanged
-since freeze. At freeze the tile synthesizes to
-5,243.5 um2 of cells, scan flops included, and `flow/tile_outline.tcl` sizes its outline
+the quantizer's running maximum, remove dead logic"). Later changes to `rtl/` serve the top's
+timing after its clock tree, and none changes what the ports show. The sequencer's `take_next`
+is written without the drain test, which cannot act in the states that issue, and the drain
+test reads the sequencer's hold register in place of the gathered `rpl_any` (review row I-5).
+`make equiv-sequencer` proves the sequencer equal to the frozen file with that one term
+replaced. The quantizer reads each quarter block into a register one cycle ahead of its
+conversion (review row I-6). The tile's RTL is unchanged since freeze. At freeze the tile
+synthesizes to 5,243.5 um2 of cells, scan flops included, and `flow/tile_outline.tcl` sizes its outline
 so that the placed cells fill 58% of the L: the tile is **105.84 x 105.84 um**, the L
 8,973.1 um2 of the die (8,796.7 um2 of the core), with a notch of 0.4 W x 0.5 H at the
 corner that faces the spine and the south. The placed tile fills 57.4% of the core's L
@@ -125,7 +127,7 @@ Verilator, Icarus Verilog, Python 3 and, for `make model` only, rumur (Debian pa
 | `make tile-gds`, `make top-gds` | a level to GDS (the top builds the tile and its views first) |
 | `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make -f flow/flow.mk DESIGN=dpa_tile flow-eco` | the tile's timing ECO on its routed database (part of `make tile-gds`) |
-| `make equiv-sequencer` | the proof that the sequencer after freeze equals the frozen one (`equiv-sequencer-bad` must fail) |
+| `make equiv-sequencer` | the proof that the sequencer after freeze equals the frozen one with the drain test's hold term (`equiv-sequencer-bad` must fail) |
 | `make own-checks`, `make scan-shift` | the project's own checks on the routed levels |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each and the own checks; it fails unless every step passes |
 
