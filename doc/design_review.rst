@@ -203,8 +203,8 @@ the flow records in ``runs/`` that cover each finding.
        test acts in FINISH alone, so ``take_next`` is written from the state,
        the job's length and the last beat, without the drain term. The
        function is unchanged (Yosys proves the sequencer equal to the frozen
-       one), and ``rpl_any`` now reaches ``op_ready``'s register through one
-       gate. The drain test itself took ``rpl_any`` in the cycle that ends a
+       one with its drain term replaced as below), and ``rpl_any`` now reaches
+       ``op_ready``'s register through one gate. The drain test itself took ``rpl_any`` in the cycle that ends a
        job (``jobs_done``, ``carry_open``, the state; -180 ps after the tree
        before repair), and now reads the sequencer's own hold register. The
        edge by which that register lags is covered by the relayed busy flags,
@@ -221,7 +221,7 @@ the flow records in ``runs/`` that cover each finding.
        856 ps of logic alone (-116 ps after the tree before repair).
      - serious
      - Each quarter is read into a read register one cycle ahead of its
-       conversion, the first in the cycle that starts the block. A block still
-       reaches the FIFO four edges after it starts and its buffer is released
-       on the same edge as before, so nothing changes at the ports.
+       conversion, the first in the cycle that starts the block. The FIFO is
+       still written in the four cycles after the start and the buffer is
+       released on the same edge as before, so nothing changes at the ports.
      - ``test=arith``, ``test=random``, ``test=workload``

@@ -32,8 +32,8 @@ test reads the sequencer's hold register in place of the gathered `rpl_any` (rev
 `make equiv-sequencer` proves the sequencer equal to the frozen file with that one term
 replaced. The quantizer reads each quarter block into a register one cycle ahead of its
 conversion (review row I-6). The tile's RTL is unchanged since freeze. At freeze the tile
-synthesizes to 5,243.5 um2 of cells, scan flops included, and `flow/tile_outline.tcl` sizes its outline
-so that the placed cells fill 58% of the L: the tile is **105.84 x 105.84 um**, the L
+synthesizes to 5,243.5 um2 of cells, scan flops included, and `flow/tile_outline.tcl` sizes
+its outline so that the placed cells fill 58% of the L: the tile is **105.84 x 105.84 um**, the L
 8,973.1 um2 of the die (8,796.7 um2 of the core), with a notch of 0.4 W x 0.5 H at the
 corner that faces the spine and the south. The placed tile fills 57.4% of the core's L
 (`make own-utilization`, run tile-route-3). The die of the array is then 224.64 x 495.72 um.
