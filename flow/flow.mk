@@ -23,7 +23,9 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # only be replaced on make's command line.
 KIT_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 OVERLAP_TECH_LEF = $(PROJECT_DIR)/build/flow/rufiji_dpa/asap7_tech_overlap.lef
-rufiji_dpa_overrides = TECH_LEF=$(OVERLAP_TECH_LEF)
+# The top's routing tracks lie on the tiles' signal pins (top_tracks.tcl), and the platform's
+# MAKE_TRACKS, like its TECH_LEF, can only be replaced on make's command line.
+rufiji_dpa_overrides = TECH_LEF=$(OVERLAP_TECH_LEF) MAKE_TRACKS=$(FLOW_DIR)/top_tracks.tcl
 
 $(OVERLAP_TECH_LEF): $(KIT_TECH_LEF)
 	mkdir -p $(dir $@)
@@ -42,7 +44,7 @@ common_hooks = 1_2_yosys.v:synth.tcl 1_synth.odb:scan_swap.tcl 2_1_floorplan.odb
   4_1_cts.odb:post_cts.tcl 4_1_cts.odb:../constraints/$(DESIGN).func.sdc
 dpa_tile_hooks = 2_1_floorplan.odb:tile_outline.tcl 2_1_floorplan.odb:tile_notch.tcl \
   4_1_cts.odb:tile_cts.tcl 4_1_cts.odb:dpa_tile/route.mk
-rufiji_dpa_hooks = 2_1_floorplan.odb:top_outline.tcl 3_3_place_gp.odb:top_reserve.tcl \
+rufiji_dpa_hooks = 2_1_floorplan.odb:top_outline.tcl 2_1_floorplan.odb:top_tracks.tcl 3_3_place_gp.odb:top_reserve.tcl \
   3_3_place_gp.odb:top_cover.tcl 3_3_place_gp.odb:top_notch_logic.tcl 3_5_place_dp.odb:top_block.tcl \
   4_1_cts.odb:rufiji_dpa/route.mk 4_1_cts.odb:top_clock.tcl 4_1_cts.odb:top_cts.tcl \
   6_1_fill.odb:final_rc.tcl

@@ -38,7 +38,24 @@ set ::spine_width 10.8
 set ::channel_height 5.4
 set ::strip_height 20.52
 
+# M2 to M7 take wires in their own direction on the routing tracks only (RIGHTWAYONGRIDONLY), so
+# the router reaches a tile's M4 pin only when the pin's centre line lies on one of the top's M4
+# tracks. One track grid serves all four rows of tiles when the rows repeat at a multiple of the
+# M4 pitch: the channel is the least multiple of the outline grid, from 5.4 um up, that makes it
+# so (6.48 um for a tile 105.84 um high). top_tracks.tcl then sets the grid's offset.
+set ::m4_pitch 0.048
+proc channel_for {tile_height} {
+  for {set rows 5} {$rows <= 11} {incr rows} {
+    set channel [expr {$rows * $::outline_grid}]
+    if {round(($tile_height + $channel) * 1000) % round($::m4_pitch * 1000) == 0} {
+      return $channel
+    }
+  }
+  error "no channel of at most 12 um repeats the tile rows at a multiple of the M4 pitch"
+}
+
 proc strip_from_die {die_height tile_height} {
+  set ::channel_height [channel_for $tile_height]
   set ::strip_height [expr {$die_height - 2 * $::die_margin - 4 * $tile_height - 3 * $::channel_height}]
   return $::strip_height
 }
@@ -78,6 +95,7 @@ proc placed_l_boxes {tile width height} {
 }
 
 proc array_size {width height} {
+  set ::channel_height [channel_for $height]
   return [list [expr {2 * $::die_margin + 2 * $width + $::spine_width}] \
     [expr {2 * $::die_margin + $::strip_height + 4 * $height + 3 * $::channel_height}]]
 }

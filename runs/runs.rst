@@ -624,9 +624,58 @@ of the abstract. With a copy of the abstract in which its PIN section was moved 
 (swapped in for the tiles of the tree's database), the router gave no access point for
 ``bc_data[10]``, the new first pin, and kept every other pin, ``bc_data[0]`` included. Leaving
 out ``SYMMETRY X Y`` changed nothing, and with the M5 pin ``busy`` moved to the front, ``busy``
-failed instead. The router thus fails on whichever pin comes first in the tile's LEF, on either
-layer; the cause inside the router was not found, and no workaround has been tried yet. The top is therefore not
-routed, and has no GDS, sign-off run, flat timing or summed drop yet.
+failed instead. The router seemed to fail on whichever pin comes first in the tile's LEF; the
+cause, found in top-route-3 below, is the kit's on-grid rule, and the error stops pin access at
+the first pin that fails, so the first pin was only the first one checked.
+
+top-route-3: tile pins on the top's tracks
+------------------------------------------
+
+Pin access trials on copies of top-route-2's tree database, each with a changed copy of the
+tile's abstract swapped in for the eight tiles (``pin_access`` alone, six threads), narrowed the
+cause down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract or grid
+     - Pin access
+   * - committed abstract (L obstruction on M1 to M6 and OVERLAP)
+     - DRT-0073 on ``bc_data[0]``
+   * - OpenROAD's own abstract (box obstruction)
+     - DRT-0073 on ``bc_data[0]``
+   * - no obstruction
+     - passes
+   * - obstruction on M1 to M3 only
+     - passes
+   * - no M4 obstruction, or no M3, no M6, no OVERLAP
+     - DRT-0073 on ``bc_data[0]``
+   * - no M5 obstruction
+     - DRT-0073 on ``busy`` (M5)
+   * - committed abstract, top's M4 tracks moved to 0.024 um and M5 to 0.024 um
+     - passes on tiles 0, 1, 4 and 5; DRT-0073 on ``bc_data[0]`` of tiles 2, 3, 6 and 7
+
+The kit's M2 to M7 carry ``LEF58_RIGHTWAYONGRIDONLY``, so the router accepts planar access along
+M4 only from a point on an M4 track, and a pin whose centre line misses every track can be
+reached only by a via, which the tile's M5 obstruction blocks. The tile's M4 pins are centred on
+multiples of 0.048 um and its M5 pins likewise, while the top's tracks had the platform's offset
+of 0.012 um. The west tiles sit at x = 1.08 um and the mirrored east tiles end at a multiple of
+0.048 um plus 1.08, so one M5 offset (0.024 um) serves both columns. The tile rows, however,
+repeated every 111.24 um, which is 0.024 um off a multiple of the M4 pitch, so alternate rows
+need different M4 offsets.
+
+The channel between tile rows is now the least multiple of 1.08 um from 5.4 um up that makes the
+row pitch a multiple of 0.048 um, 6.48 um (``channel_for`` in ``outline.tcl``), which makes the die
+224.64 x 498.96 um. ``top_tracks.tcl`` lays the platform's tracks and moves the M4 grid in y and
+the M5 grid in x onto the centres of all tiles' signal pins. It stops when those centres fall on
+more than one offset, and it did so on the old channel::
+
+  top_tracks: the tiles' M4 pin centres fall on 2 offsets of the 48 dbu pitch (24 428 0 428)
+
+On the new floorplan it gives::
+
+  top_tracks: M4 tracks from 24 dbu at a pitch of 48, on the centres of 856 tile pins
+  top_tracks: M5 tracks from 24 dbu at a pitch of 48, on the centres of 432 tile pins
 
 Sign-off of tile-eco-1
 ----------------------

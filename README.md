@@ -34,7 +34,9 @@ since freeze. At freeze the tile synthesizes to
 so that the placed cells fill 58% of the L: the tile is **105.84 x 105.84 um**, the L
 8,973.1 um2 of the die (8,796.7 um2 of the core), with a notch of 0.4 W x 0.5 H at the
 corner that faces the spine and the south. The placed tile fills 57.4% of the core's L
-(`make own-utilization`, run tile-route-3). The die of the array is then 224.64 x 495.72 um.
+(`make own-utilization`, run tile-route-3). The die of the array is then 224.64 x 498.96 um,
+with channels of 6.48 um between the tile rows, so that the rows repeat on the M4 pitch and the
+tiles' pins lie on the top's routing tracks (run top-route-3).
 
 ## Targets and results
 
