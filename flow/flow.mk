@@ -47,7 +47,7 @@ dpa_tile_hooks = 2_1_floorplan.odb:tile_outline.tcl 2_1_floorplan.odb:tile_notch
 rufiji_dpa_hooks = 2_1_floorplan.odb:top_outline.tcl 2_1_floorplan.odb:top_tracks.tcl 3_3_place_gp.odb:top_reserve.tcl \
   3_3_place_gp.odb:top_cover.tcl 3_3_place_gp.odb:top_notch_logic.tcl 3_5_place_dp.odb:top_block.tcl \
   4_1_cts.odb:rufiji_dpa/route.mk 4_1_cts.odb:top_clock.tcl 4_1_cts.odb:top_cts.tcl \
-  6_1_fill.odb:final_rc.tcl
+  5_1_grt.odb:top_check_placement.tcl 5_3_fillcell.odb:top_check_placement.tcl 6_1_fill.odb:final_rc.tcl
 FLOW_PERIOD = $(shell sed -nE 's/.*-period\s+(\S+).*/\1/p' $(FLOW_SDC) | head -1)
 
 .PHONY: flow-hooks

@@ -23,6 +23,9 @@ export POST_CTS_HOLD_PASSES = 0
 # where later passes removed nothing.
 export SKIP_INCREMENTAL_REPAIR = 1
 export DETAILED_ROUTE_END_ITERATION = 10
+# The placement checks after antenna repair and filler placement see the tiles as COVER.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top_check_placement.tcl
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/top_check_placement.tcl
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
