@@ -19,10 +19,11 @@ set port_y [expr {[$port_box yMax] + 4 * $site_height}]
 set trunk_master [$db findMaster BUFx12_ASAP7_75t_L]
 set stage_master [$db findMaster BUFx4_ASAP7_75t_L]
 
+# Verilog gives instances and nets one name space, so the output net takes a suffix.
 proc clock_buffer {name master input_net x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $master $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output
@@ -128,8 +129,10 @@ foreach tile {0 1 2 3 4 5 6 7} {
     # the last stage overshot: take it out again
     [$leaf findITerm A] disconnect
     [$leaf findITerm A] connect $leaf_input
-    odb::dbInst_destroy [$block findInst $name]
-    odb::dbNet_destroy [$block findNet $name]
+    set stage [$block findInst $name]
+    set stage_output [[$stage findITerm Y] getNet]
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $stage_output
     estimate_parasitics -placement
     break
   }

@@ -210,6 +210,17 @@ runs/top_placed.png (scripts/layout_picture.py).
      - n/a
      - n/a
      - n/a
+   * - top-route-3
+     - 5_1_grt (placement parasitics; detailed routing unfinished)
+     - -165.0
+     - -34650.1
+     - -91.6 (no hold repair)
+     - 0
+     - n/a
+     - 4657.0
+     - 26,890
+     - 4.2% (die)
+     - 10.7%
 
 Placement at both levels
 ------------------------
@@ -676,6 +687,31 @@ On the new floorplan it gives::
 
   top_tracks: M4 tracks from 24 dbu at a pitch of 48, on the centres of 856 tile pins
   top_tracks: M5 tracks from 24 dbu at a pitch of 48, on the centres of 432 tile pins
+
+The top was then built again from the floorplan on the new die (``make -f flow/flow.mk
+DESIGN=rufiji_dpa flow-finish``, twelve threads). Placement repair ended at -5.2 ps. The tree
+balanced the tiles' pins as before (369.2 to 381.6 ps against 373.2 ps from the views, every leaf
+within 5.5 um of its pin) and delayed the register tree by six stages. Setup after the tree was
+-284.7 ps on the sequencer's ``jobs_done[10]`` before repair and -164.5 ps after the 200 moves,
+now on the quantizer's FIFO quarters (TNS -3,865 ps over the worst fifth). The placement and the
+repair's path took another course than in top-route-2 (-69.8 ps), on the same two RTL paths.
+
+Pin access then found a point on every pin. Global routing had no overflow, and antenna repair
+found nothing to repair::
+
+  M7         Vertical       791989        536835         32.22%
+  Total          5443366        637271           11.71%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 424167 um
+  [INFO ANT-0002] Found 0 net violations.
+
+Its placement check failed on all eight tiles at first, for the padding check's reading of the
+tiles' bounding boxes; ``top_check_placement.tcl`` now declares the tile COVER around that check
+and around the one after filler placement. On the global route's database (``make -f
+flow/flow.mk DESIGN=rufiji_dpa flow-report FLOW_STAGE=5_1_grt``, placement parasitics)::
+
+  FIGURES stage 5_1_grt wns -165.0 ps tns -34650.1 ps cells 26890 area 4657.0 um2 utilization 4.2% slvt 10.7% hold -91.6 ps
+
+The hold figure is over the flow's constraints, whose shift paths stay unrepaired.
 
 Sign-off of tile-eco-1
 ----------------------

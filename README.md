@@ -15,12 +15,13 @@ that sees a mismatch replays its unverified beats from its own buffers.
 tile-route-3), its setup is closed by a threshold-voltage ECO on the routed database
 (tile-eco-1, `make -f flow/flow.mk DESIGN=dpa_tile flow-eco`), and its whole sign-off run,
 in parallel parts, passes every check but routing, whose 54 markers stand in
-`signoff/pending`. The top is placed with its scan chains stitched and its clock tree
-built (run top-route-2: tile pins within 13 ps, hold at the tiles' inputs met), but
-setup after the tree stands at -69.8 ps on two paths that need RTL changes, the shift
-paths' hold is not repaired, and global routing stops in pin access at the first pin of
-the tile's LEF on every tile. Without a routed top there is no top GDS, no top sign-off beyond the function
-checks, no flat timing and no summed drop yet. The figures below name what was measured.
+`signoff/pending`. The top is placed with its scan chains stitched, its clock tree
+built and global routing done without overflow (run top-route-3: tile pins within 13 ps,
+hold at the tiles' inputs met, every tile pin on a routing track), but setup after the tree
+stands at -164.5 ps on two paths that need RTL changes, the shift paths' hold is not
+repaired, and detailed routing of the top did not finish. Without a routed top there is no
+top GDS, no top sign-off beyond the function checks, no flat timing and no summed drop yet.
+The figures below name what was measured.
 
 ## RTL freeze
 
@@ -56,19 +57,19 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Tile static IR drop at the power-virus load | <= 0.8% | 0.22% of the supply at 16.2 mW | tile-eco-1 sign-off |
 | Tile's own drop at its clock buffers and gates, 1.25 x | <= 0.7% | VDD 0.26%, VSS 0.28% | `make own-ir`, tile-route-3 |
 | Tile gate-level simulation | pass | pass | tile-route-3 sign-off |
-| Top setup slack at SS, placed | >= -45 ps | -8.7 ps after repair (-54.5 ps after legalization) | top-place-4 |
-| Top setup slack at SS, after the tree | >= 0 | -69.8 ps (quantizer conversion, replay gather into the drain test), open | top-route-2 |
-| Top hold at FF | >= 0 | tiles' inputs met; shift paths -121.6 ps, not repaired, open | top-route-2 |
-| Top routing | no markers | not routed: pin access fails at `bc_data[0]` of every tile | top-route-2 |
+| Top setup slack at SS, placed | >= -45 ps | -5.2 ps after repair | top-route-3 |
+| Top setup slack at SS, after the tree | >= 0 | -164.5 ps after 200 repair moves, -165.0 ps at global route (quantizer conversion, replay gather into the drain test), open | top-route-3 |
+| Top hold at FF | >= 0 | tiles' inputs met; -91.6 ps on the shift paths, not repaired, open | top-route-3 |
+| Top routing | no markers | global route without overflow; detailed routing not finished (17,365 violations after its first pass), open | top-route-3 |
 | Flat timing of the array | >= 0 | not measured, the top is not routed | |
 | Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | not measured, the top is not routed | |
 | Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | not measured, the top is not routed | |
-| SLVT share of cells | <= 25% | tile 0.8% routed, top 7.1% placed | `make own-slvt`, top-place-4 |
+| SLVT share of cells | <= 25% | tile 0.8% routed, top 10.7% at global route | `make own-slvt`, top-route-3 |
 | Tile utilization of the L, placed | 58% | 57.4% of the core's L | `make own-utilization`, tile-route-3 |
 | Scan chains | no chain over about 2,100 flops | tile 2 x 2,097; top 16 x 2,100 through the tiles, 3 x 1,802 to 1,803, reg_clk 80 | check_floorplan, top-place-3 |
 | Scan shift through every chain | pass | pass: tile ECO netlist, 2 chains; top placed netlist with the routed tile, 20 chains | `make scan-shift`, tile-eco-1 and top-place-3 |
 | Tile cells | about 24,000 | 36,570 placed, 43,345 routed | tile-route-3 |
-| Top cells | about 14,000 | 25,477 placed | top-place-4 |
+| Top cells | about 14,000 | 26,890 at global route | top-route-3 |
 
 The tile and top are larger than planned. The residue checks (two 48-bit mod-3 trees and
 the mod-7 trees per lane), the Booth trees mapped without the library's full adders (which
