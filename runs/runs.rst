@@ -7,7 +7,7 @@ standard-cell area without fill, taps and decap, and utilization is that area ov
 (tile) or over the die (top). Figures before routing rest on estimated parasitics, those at
 5_1_grt on global-route parasitics, and those at 6_final on the extracted SPEF. DRC at 6_final
 is the router's count. Pictures: runs/tile_placed.png, runs/tile_routed.png and
-runs/top_placed.png (scripts/layout_picture.py).
+runs/top_placed.png (scripts/layout_picture.py; the top at global routing of top-route-3).
 
 .. list-table::
    :header-rows: 1
@@ -712,6 +712,22 @@ flow/flow.mk DESIGN=rufiji_dpa flow-report FLOW_STAGE=5_1_grt``, placement paras
   FIGURES stage 5_1_grt wns -165.0 ps tns -34650.1 ps cells 26890 area 4657.0 um2 utilization 4.2% slvt 10.7% hold -91.6 ps
 
 The hold figure is over the flow's constraints, whose shift paths stay unrepaired.
+
+The netlist written from the global route's database gave the tree's buffers and their output
+nets the same names, which Verilog does not allow, and Verilator stopped on them::
+
+  %Error: .../netlist_0_5_1_grt.v:26648:20: Unsupported in C: Instance has the same name as variable: 'clk_quarter_delay_0_0'
+
+``top_cts.tcl`` now names the output nets with a suffix (``_clk``); top-route-3 itself ran before
+that change. With its 64 such instances renamed in a copy of the netlist, the scan shift
+simulation of the top with the routed tile flushed every chain (``make scan-shift``)::
+
+  Shifted 20 chains of up to 2100 flops with verilator in 685 s
+  SCAN PASS
+
+Detailed routing then ran with twelve threads. Its first pass took 70 minutes over the whole die
+and ended with 17,365 violations (the tile's ended with 11,216); the second pass was still
+running when the records were written, so top-route-3 ends at global routing.
 
 Sign-off of tile-eco-1
 ----------------------

@@ -67,7 +67,7 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | SLVT share of cells | <= 25% | tile 0.8% routed, top 10.7% at global route | `make own-slvt`, top-route-3 |
 | Tile utilization of the L, placed | 58% | 57.4% of the core's L | `make own-utilization`, tile-route-3 |
 | Scan chains | no chain over about 2,100 flops | tile 2 x 2,097; top 16 x 2,100 through the tiles, 3 x 1,802 to 1,803, reg_clk 80 | check_floorplan, top-place-3 |
-| Scan shift through every chain | pass | pass: tile ECO netlist, 2 chains; top placed netlist with the routed tile, 20 chains | `make scan-shift`, tile-eco-1 and top-place-3 |
+| Scan shift through every chain | pass | pass: tile ECO netlist, 2 chains; top netlist at global route with the tile's ECO netlist, 20 chains | `make scan-shift`, tile-eco-1 and top-route-3 |
 | Tile cells | about 24,000 | 36,570 placed, 43,345 routed | tile-route-3 |
 | Top cells | about 14,000 | 26,890 at global route | top-route-3 |
 
