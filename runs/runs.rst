@@ -7,7 +7,7 @@ standard-cell area without fill, taps and decap, and utilization is that area ov
 (tile) or over the die (top). Figures before routing rest on estimated parasitics, those at
 5_1_grt on global-route parasitics, and those at 6_final on the extracted SPEF. DRC at 6_final
 is the router's count. Pictures: runs/tile_placed.png, runs/tile_routed.png and
-runs/top_placed.png (scripts/layout_picture.py).
+runs/top_placed.png (scripts/layout_picture.py; the top at global routing of top-route-3).
 
 .. list-table::
    :header-rows: 1
@@ -210,6 +210,17 @@ runs/top_placed.png (scripts/layout_picture.py).
      - n/a
      - n/a
      - n/a
+   * - top-route-3
+     - 5_1_grt (placement parasitics; detailed routing unfinished)
+     - -165.0
+     - -34650.1
+     - -91.6 (no hold repair)
+     - 0
+     - n/a
+     - 4657.0
+     - 26,890
+     - 4.2% (die)
+     - 10.7%
 
 Placement at both levels
 ------------------------
@@ -624,9 +635,99 @@ of the abstract. With a copy of the abstract in which its PIN section was moved 
 (swapped in for the tiles of the tree's database), the router gave no access point for
 ``bc_data[10]``, the new first pin, and kept every other pin, ``bc_data[0]`` included. Leaving
 out ``SYMMETRY X Y`` changed nothing, and with the M5 pin ``busy`` moved to the front, ``busy``
-failed instead. The router thus fails on whichever pin comes first in the tile's LEF, on either
-layer; the cause inside the router was not found, and no workaround has been tried yet. The top is therefore not
-routed, and has no GDS, sign-off run, flat timing or summed drop yet.
+failed instead. The router seemed to fail on whichever pin comes first in the tile's LEF; the
+cause, found in top-route-3 below, is the kit's on-grid rule, and the error stops pin access at
+the first pin that fails, so the first pin was only the first one checked.
+
+top-route-3: tile pins on the top's tracks
+------------------------------------------
+
+Pin access trials on copies of top-route-2's tree database, each with a changed copy of the
+tile's abstract swapped in for the eight tiles (``pin_access`` alone, six threads), narrowed the
+cause down:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract or grid
+     - Pin access
+   * - committed abstract (L obstruction on M1 to M6 and OVERLAP)
+     - DRT-0073 on ``bc_data[0]``
+   * - OpenROAD's own abstract (box obstruction)
+     - DRT-0073 on ``bc_data[0]``
+   * - no obstruction
+     - passes
+   * - obstruction on M1 to M3 only
+     - passes
+   * - no M4 obstruction, or no M3, no M6, no OVERLAP
+     - DRT-0073 on ``bc_data[0]``
+   * - no M5 obstruction
+     - DRT-0073 on ``busy`` (M5)
+   * - committed abstract, top's M4 tracks moved to 0.024 um and M5 to 0.024 um
+     - passes on tiles 0, 1, 4 and 5; DRT-0073 on ``bc_data[0]`` of tiles 2, 3, 6 and 7
+
+The kit's M2 to M7 carry ``LEF58_RIGHTWAYONGRIDONLY``, so the router accepts planar access along
+M4 only from a point on an M4 track, and a pin whose centre line misses every track can be
+reached only by a via, which the tile's M5 obstruction blocks. The tile's M4 pins are centred on
+multiples of 0.048 um and its M5 pins likewise, while the top's tracks had the platform's offset
+of 0.012 um. The west tiles sit at x = 1.08 um and the mirrored east tiles end at a multiple of
+0.048 um plus 1.08, so one M5 offset (0.024 um) serves both columns. The tile rows, however,
+repeated every 111.24 um, which is 0.024 um off a multiple of the M4 pitch, so alternate rows
+need different M4 offsets.
+
+The channel between tile rows is now the least multiple of 1.08 um from 5.4 um up that makes the
+row pitch a multiple of 0.048 um, 6.48 um (``channel_for`` in ``outline.tcl``), which makes the die
+224.64 x 498.96 um. ``top_tracks.tcl`` lays the platform's tracks and moves the M4 grid in y and
+the M5 grid in x onto the centres of all tiles' signal pins. It stops when those centres fall on
+more than one offset, and it did so on the old channel::
+
+  top_tracks: the tiles' M4 pin centres fall on 2 offsets of the 48 dbu pitch (24 428 0 428)
+
+On the new floorplan it gives::
+
+  top_tracks: M4 tracks from 24 dbu at a pitch of 48, on the centres of 856 tile pins
+  top_tracks: M5 tracks from 24 dbu at a pitch of 48, on the centres of 432 tile pins
+
+The top was then built again from the floorplan on the new die (``make -f flow/flow.mk
+DESIGN=rufiji_dpa flow-finish``, twelve threads). Placement repair ended at -5.2 ps. The tree
+balanced the tiles' pins as before (369.2 to 381.6 ps against 373.2 ps from the views, every leaf
+within 5.5 um of its pin) and delayed the register tree by six stages. Setup after the tree was
+-284.7 ps on the sequencer's ``jobs_done[10]`` before repair and -164.5 ps after the 200 moves,
+now on the quantizer's FIFO quarters (TNS -3,865 ps over the worst fifth). The placement and the
+repair's path took another course than in top-route-2 (-69.8 ps), on the same two RTL paths.
+
+Pin access then found a point on every pin. Global routing had no overflow, and antenna repair
+found nothing to repair::
+
+  M7         Vertical       791989        536835         32.22%
+  Total          5443366        637271           11.71%             0 /  0 /  0
+  [INFO GRT-0018] Total wirelength: 424167 um
+  [INFO ANT-0002] Found 0 net violations.
+
+Its placement check failed on all eight tiles at first, for the padding check's reading of the
+tiles' bounding boxes; ``top_check_placement.tcl`` now declares the tile COVER around that check
+and around the one after filler placement. On the global route's database (``make -f
+flow/flow.mk DESIGN=rufiji_dpa flow-report FLOW_STAGE=5_1_grt``, placement parasitics)::
+
+  FIGURES stage 5_1_grt wns -165.0 ps tns -34650.1 ps cells 26890 area 4657.0 um2 utilization 4.2% slvt 10.7% hold -91.6 ps
+
+The hold figure is over the flow's constraints, whose shift paths stay unrepaired.
+
+The netlist written from the global route's database gave the tree's buffers and their output
+nets the same names, which Verilog does not allow, and Verilator stopped on them::
+
+  %Error: .../netlist_0_5_1_grt.v:26648:20: Unsupported in C: Instance has the same name as variable: 'clk_quarter_delay_0_0'
+
+``top_cts.tcl`` now names the output nets with a suffix (``_clk``); top-route-3 itself ran before
+that change. With its 64 such instances renamed in a copy of the netlist, the scan shift
+simulation of the top with the routed tile flushed every chain (``make scan-shift``)::
+
+  Shifted 20 chains of up to 2100 flops with verilator in 685 s
+  SCAN PASS
+
+Detailed routing then ran with twelve threads. Its first pass took 70 minutes over the whole die
+and ended with 17,365 violations (the tile's ended with 11,216); the second pass was still
+running when the records were written, so top-route-3 ends at global routing.
 
 Sign-off of tile-eco-1
 ----------------------
