@@ -221,6 +221,17 @@ runs/top_placed.png (scripts/layout_picture.py; the top at global routing of top
      - 26,890
      - 4.2% (die)
      - 10.7%
+   * - top-route-4
+     - 4_1_cts, then 5_1_grt without overflow
+     - -7.6
+     - -2416.1 (worst fifth)
+     - -110.1 (no hold repair)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Placement at both levels
 ------------------------
@@ -728,6 +739,37 @@ simulation of the top with the routed tile flushed every chain (``make scan-shif
 Detailed routing then ran with twelve threads. Its first pass took 70 minutes over the whole die
 and ended with 17,365 violations (the tile's ended with 11,216); the second pass was still
 running when the records were written, so top-route-3 ends at global routing.
+
+top-route-4: the pipelined conversion and drain test
+----------------------------------------------------
+
+Both setup misses of top-route-2 and top-route-3 lie in the RTL, and two changes after freeze cut
+them (review rows I-5 and I-6): the quantizer reads each quarter block into a register one cycle
+ahead of its conversion, and the sequencer's drain test reads its own hold register in place of
+the gathered ``rpl_any``. Neither changes what the ports show. On the RTL alone the bench passed
+all nine runs (192.00 MACs a cycle), coverage stayed at 99.8% of lines and 99.2% of branches, the
+same 30 of 30 and 18 of 20 mutants were caught (``signoff run signoff/rufiji_dpa.toml --only
+function``, gatesim aside, which needs the routed netlist), ``make fourstate`` and ``make
+equiv-sequencer`` passed and ``make equiv-sequencer-bad`` failed as it should. On the synthesized
+top with ideal clocks and no wires, the conversion into the FIFO quarters went from 1052.4 ps to
+685.3 ps after sizing, and ``rpl_req`` no longer reaches ``jobs_done``, ``carry_open`` or the state.
+
+The top was built again on this RTL from synthesis through the tree and global routing (three
+threads, in a work folder of its own while top-route-3's detailed routing ran). Placement repair
+ended at +0.9 ps after about a hundred moves, where top-route-3 had needed 2,400 to reach -5.2 ps.
+After the tree::
+
+  Tile 0: 9 delay stages, pin latency 377.5 ps against 374.5
+  Tile 6: 0 delay stages, pin latency 370.4 ps against 374.5
+  Register tree delayed by 7 stages: notch registers at 725.0 ps, tile registers at 733.5 ps
+  worst slack max -159.52
+  worst slack min -110.08
+      final |       0 |     983 |       28 |      1 |    10 |    +0.1% |   -7.637 |    -2416.1 |      -41.6 |     16 | u_quantizer/g_buffer\[2\].u_buffer/g_overflow\[2\].u_...
+
+Setup after the tree and its bounded repair is -7.6 ps over 16 endpoints, all in the quantizer's
+block buffers, against -164.5 ps on the frozen RTL. Hold before repair (-110.1 ps) is again on the
+shift paths. Global routing had no overflow (423,727 um). Detailed routing of this top has not
+been run yet; on top-route-3 it needs about three hours.
 
 Sign-off of tile-eco-1
 ----------------------

@@ -16,11 +16,12 @@ tile-route-3), its setup is closed by a threshold-voltage ECO on the routed data
 (tile-eco-1, `make -f flow/flow.mk DESIGN=dpa_tile flow-eco`), and its whole sign-off run,
 in parallel parts, passes every check but routing, whose 54 markers stand in
 `signoff/pending`. The top is placed with its scan chains stitched, its clock tree
-built and global routing done without overflow (run top-route-3: tile pins within 13 ps,
-hold at the tiles' inputs met, every tile pin on a routing track), but setup after the tree
-stands at -164.5 ps on two paths that need RTL changes, the shift paths' hold is not
-repaired, and detailed routing of the top did not finish. Without a routed top there is no
-top GDS, no top sign-off beyond the function checks, no flat timing and no summed drop yet.
+built and global routing done without overflow (runs top-route-3 and top-route-4: tile pins
+within 13 ps, hold at the tiles' inputs met, every tile pin on a routing track). Two RTL
+changes after freeze cut the top's two long paths, and setup after the tree went from
+-164.5 ps to -7.6 ps. The shift paths' hold is not repaired, and detailed routing of the top
+did not finish. Without a routed top there is no top GDS, no top sign-off beyond the function
+checks, no flat timing and no summed drop yet.
 The figures below name what was measured.
 
 ## RTL freeze
@@ -59,10 +60,10 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Tile static IR drop at the power-virus load | <= 0.8% | 0.22% of the supply at 16.2 mW | tile-eco-1 sign-off |
 | Tile's own drop at its clock buffers and gates, 1.25 x | <= 0.7% | VDD 0.26%, VSS 0.28% | `make own-ir`, tile-route-3 |
 | Tile gate-level simulation | pass | pass | tile-route-3 sign-off |
-| Top setup slack at SS, placed | >= -45 ps | -5.2 ps after repair | top-route-3 |
-| Top setup slack at SS, after the tree | >= 0 | -164.5 ps after 200 repair moves, -165.0 ps at global route (quantizer conversion, replay gather into the drain test), open | top-route-3 |
-| Top hold at FF | >= 0 | tiles' inputs met; -91.6 ps on the shift paths, not repaired, open | top-route-3 |
-| Top routing | no markers | global route without overflow; detailed routing not finished (17,365 violations after its first pass), open | top-route-3 |
+| Top setup slack at SS, placed | >= -45 ps | +0.9 ps after repair | top-route-4 |
+| Top setup slack at SS, after the tree | >= 0 | -7.6 ps after bounded repair on the pipelined RTL (-164.5 ps on the frozen RTL), open | top-route-4 (top-route-3) |
+| Top hold at FF | >= 0 | tiles' inputs met; -110.1 ps on the shift paths before repair, not repaired, open | top-route-4 |
+| Top routing | no markers | global route without overflow; detailed routing not finished (17,365 violations after its first pass, 3,488 after its second), open | top-route-3, top-route-4 |
 | Flat timing of the array | >= 0 | not measured, the top is not routed | |
 | Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | not measured, the top is not routed | |
 | Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | not measured, the top is not routed | |
