@@ -737,8 +737,9 @@ simulation of the top with the routed tile flushed every chain (``make scan-shif
   SCAN PASS
 
 Detailed routing then ran with twelve threads. Its first pass took 70 minutes over the whole die
-and ended with 17,365 violations (the tile's ended with 11,216); the second pass was still
-running when the records were written, so top-route-3 ends at global routing.
+and ended with 17,365 violations (the tile's ended with 11,216), the second (55 minutes) with
+3,488 and the third with 2,767. The fourth was still running when the records were written, so
+top-route-3 ends at global routing.
 
 top-route-4: the pipelined conversion and drain test
 ----------------------------------------------------

@@ -63,7 +63,7 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Top setup slack at SS, placed | >= -45 ps | +0.9 ps after repair | top-route-4 |
 | Top setup slack at SS, after the tree | >= 0 | -7.6 ps after bounded repair on the pipelined RTL (-164.5 ps on the frozen RTL), open | top-route-4 (top-route-3) |
 | Top hold at FF | >= 0 | tiles' inputs met; -110.1 ps on the shift paths before repair, not repaired, open | top-route-4 |
-| Top routing | no markers | global route without overflow; detailed routing not finished (17,365 violations after its first pass, 3,488 after its second), open | top-route-3, top-route-4 |
+| Top routing | no markers | global route without overflow; detailed routing not finished (17,365 violations after its first pass, 3,488 after its second, 2,767 after its third), open | top-route-3, top-route-4 |
 | Flat timing of the array | >= 0 | not measured, the top is not routed | |
 | Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | not measured, the top is not routed | |
 | Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | not measured, the top is not routed | |
