@@ -11,7 +11,8 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # ROUTING
-# Detailed routing stops after its first six passes. On the 105.84 um outline a few dozen M5
+# Detailed routing stops after seven passes (the router counts them from 0 to
+# DETAILED_ROUTE_END_ITERATION). On the 105.84 um outline a few dozen M5
 # spacing markers stay at the notch's upper edge, where the pins meet the notch's obstruction, and
 # the later passes ran 18 minutes each without removing them.
 export DETAILED_ROUTE_END_ITERATION = 6

@@ -19,10 +19,14 @@ export POST_CTS_HOLD_PASSES = 0
 
 # ROUTING
 # Global routing repairs nothing: both setup misses after the tree lie in the RTL, and the shift
-# paths' hold repair had stopped moving. Detailed routing stops after ten passes, as on the tile,
-# where later passes removed nothing.
+# paths' hold repair had stopped moving. Detailed routing stops after four passes (the router
+# counts them from 0 to DETAILED_ROUTE_END_ITERATION): on top-route-3 the first three took 62, 87
+# and 65 minutes on 12 threads and left 2,767 markers, mostly M3 spacing. Antenna
+# repair after detailed routing is skipped, since each repair reruns every pass; the repair before
+# global routing left no antenna violation on top-route-3, and check_antennas still reports.
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 10
+export DETAILED_ROUTE_END_ITERATION = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The placement checks after antenna repair and filler placement see the tiles as COVER.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top_check_placement.tcl
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/top_check_placement.tcl

@@ -15,13 +15,13 @@ that sees a mismatch replays its unverified beats from its own buffers.
 tile-route-3), its setup is closed by a threshold-voltage ECO on the routed database
 (tile-eco-1, `make -f flow/flow.mk DESIGN=dpa_tile flow-eco`), and its whole sign-off run,
 in parallel parts, passes every check but routing, whose 54 markers stand in
-`signoff/pending`. The top is placed with its scan chains stitched, its clock tree
-built and global routing done without overflow (runs top-route-3 and top-route-4: tile pins
-within 13 ps, hold at the tiles' inputs met, every tile pin on a routing track). Two RTL
-changes after freeze cut the top's two long paths, and setup after the tree went from
--164.5 ps to -7.6 ps. The shift paths' hold is not repaired, and detailed routing of the top
-did not finish. Without a routed top there is no top GDS, no top sign-off beyond the function
-checks, no flat timing and no summed drop yet.
+`signoff/pending`. The top is routed to GDS (run top-route-5): global routing without overflow,
+detailed routing in four passes down to 288 router markers, 211 of them on `scan_en`, which
+reaches 5,855 pins without a buffer. Its sign-off run and the project's own checks ran on that
+database; every miss stands in `signoff/pending`. Two RTL changes after freeze cut the top's two
+long paths, and setup after the tree went from -164.5 ps to -7.6 ps. The top's register tree
+spreads over 150 ps, so hold misses by up to 115 ps at the fast corner, on the scan paths and at
+the notch registers that take the tiles' outputs; hold is not repaired.
 The figures below name what was measured.
 
 ## RTL freeze
@@ -38,7 +38,7 @@ synthesizes to 5,243.5 um2 of cells, scan flops included, and `flow/tile_outline
 its outline so that the placed cells fill 58% of the L: the tile is **105.84 x 105.84 um**, the L
 8,973.1 um2 of the die (8,796.7 um2 of the core), with a notch of 0.4 W x 0.5 H at the
 corner that faces the spine and the south. The placed tile fills 57.4% of the core's L
-(`make own-utilization`, run tile-route-3). The die of the array is then 224.64 x 498.96 um,
+(`make own-utilization`, run tile-route-3). The die of the array is then 224.64 x 501.12 um,
 with channels of 6.48 um between the tile rows, so that the rows repeat on the M4 pitch and the
 tiles' pins lie on the top's routing tracks (run top-route-3).
 
@@ -62,17 +62,19 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Tile gate-level simulation | pass | pass | tile-route-3 sign-off |
 | Top setup slack at SS, placed | >= -45 ps | +0.9 ps after repair | top-route-4 |
 | Top setup slack at SS, after the tree | >= 0 | -7.6 ps after bounded repair on the pipelined RTL (-164.5 ps on the frozen RTL), open | top-route-4 (top-route-3) |
-| Top hold at FF | >= 0 | tiles' inputs met; -110.1 ps on the shift paths before repair, not repaired, open | top-route-4 |
-| Top routing | no markers | global route without overflow; detailed routing not finished (17,365 violations after its first pass, 3,488 after its second, 2,767 after its third), open | top-route-3, top-route-4 |
-| Flat timing of the array | >= 0 | not measured, the top is not routed | |
-| Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | not measured, the top is not routed | |
-| Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | not measured, the top is not routed | |
-| SLVT share of cells | <= 25% | tile 0.8% routed, top 10.7% at global route | `make own-slvt`, top-route-3 |
+| Top setup slack at SS, signed off | >= 0 | -133.8 ps over 128 endpoints, the broadcast from the spine into the northern notch, open | top-route-5 sign-off |
+| Top hold, both modes, every corner | >= 0 | -108.6 to -173.8 ps over 1,250 to 2,230 endpoints, not repaired, open | top-route-5 sign-off |
+| Top routing | no markers | global route without overflow; 288 router markers after four passes of detailed routing, 211 on the unbuffered `scan_en`, open | top-route-5 |
+| Flat timing of the array | >= 0 | setup -133.8 ps (func, SS), hold -114.5 ps (func and shift, FF), shift setup met; 3,148 drivers without parasitics, open | `make own-flat`, top-route-5 with tile-eco-1 |
+| Top static IR drop at the power-virus load | <= 1.6% | VDD 4.09%, VSS 3.17%, both inside tiles, open | top-route-5 sign-off |
+| Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | not measured: the top's sign-off run was stopped before its report | |
+| Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | not measured with the top's share, as above | |
+| SLVT share of cells | <= 25% | tile 0.8%, top 4.1% (1,093 of 26,960), both routed | `make own-slvt`, tile-eco-1 and top-route-5 |
 | Tile utilization of the L, placed | 58% | 57.4% of the core's L | `make own-utilization`, tile-route-3 |
 | Scan chains | no chain over about 2,100 flops | tile 2 x 2,097; top 16 x 2,100 through the tiles, 3 x 1,802 to 1,803, reg_clk 80 | check_floorplan, top-place-3 |
-| Scan shift through every chain | pass | pass: tile ECO netlist, 2 chains; top netlist at global route with the tile's ECO netlist, 20 chains | `make scan-shift`, tile-eco-1 and top-route-3 |
+| Scan shift through every chain | pass | pass: tile ECO netlist, 2 chains; routed top netlist with the tile's ECO netlist, 20 chains | `make scan-shift`, tile-eco-1 and top-route-5 |
 | Tile cells | about 24,000 | 36,570 placed, 43,345 routed | tile-route-3 |
-| Top cells | about 14,000 | 26,890 at global route | top-route-3 |
+| Top cells | about 14,000 | 26,960 routed | top-route-5 |
 
 The tile and top are larger than planned. The residue checks (two 48-bit mod-3 trees and
 the mod-7 trees per lane), the Booth trees mapped without the library's full adders (which
@@ -96,10 +98,16 @@ seen failing on its bad case in `tests/cases` (`make own-bad`, in CI).
 | Four-state reset check (Icarus) | `make fourstate` | `make fourstate-bad` |
 | Floorplan and scan targets of the placed tile | `make -f flow/flow.mk ci-place` | `ci-floorplan-bad`, `ci-place-bad` |
 
-No check of the signoff command has needed a `tool:` row yet. The top's `macros`
-check compares the tiles' bounding boxes, which cover the notches where the top keeps
-its own cells; when the top is routed and signed off, that check will need one, with
-`check_floorplan`'s tile outline and notch logic items beside it.
+One check of the signoff command cannot serve the design, and its row in `signoff/pending`
+starts with `tool:`. The `macros` check takes each tile as its bounding box, which covers the
+notch where the top keeps its own cells, so on the routed top (top-route-5) it counts 65,656
+overlaps that lie in the notches. In its place stands `scripts/check_floorplan.tcl` on the top
+(`make -f flow/flow.mk DESIGN=rufiji_dpa flow-script FLOW_SCRIPT=scripts/check_floorplan.tcl
+CHECK_STAGE=5_1_grt`), whose `tile_outlines` item found no cell within 1.08 um of a tile's L and
+whose `notch_logic` item found all 3,186 notch cells inside their notch. It ran on the globally
+routed database, where the cells stand as in the final one, because on the final database its
+`routing_layers` item stops with an error on the routed wires. Its `tile_outlines` item has not
+yet been seen failing on a bad input.
 
 ## Layout of the repository
 
