@@ -17,8 +17,9 @@ tile-route-3), its setup is closed by a threshold-voltage ECO on the routed data
 in parallel parts, passes every check but routing, whose 54 markers stand in
 `signoff/pending`. The top is routed to GDS (run top-route-5): global routing without overflow,
 detailed routing in four passes down to 288 router markers, 211 of them on `scan_en`, which
-reaches 5,855 pins without a buffer. Its sign-off run and the project's own checks ran on that
-database; every miss stands in `signoff/pending`. Two RTL changes after freeze cut the top's two
+reaches 5,855 pins without a buffer. Its sign-off run ran in parts on that database, without
+DRC, LVS and gate-level simulation; every miss stands in `signoff/pending`, as do the
+project's own checks that miss. Two RTL changes after freeze cut the top's two
 long paths, and setup after the tree went from -164.5 ps to -7.6 ps. The top's register tree
 spreads over 150 ps, so hold misses by up to 115 ps at the fast corner, on the scan paths and at
 the notch registers that take the tiles' outputs; hold is not repaired.
@@ -67,8 +68,8 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Top routing | no markers | global route without overflow; 288 router markers after four passes of detailed routing, 211 on the unbuffered `scan_en`, open | top-route-5 |
 | Flat timing of the array | >= 0 | setup -133.8 ps (func, SS), hold -114.5 ps (func and shift, FF), shift setup met; 3,148 drivers without parasitics, open | `make own-flat`, top-route-5 with tile-eco-1 |
 | Top static IR drop at the power-virus load | <= 1.6% | VDD 4.09%, VSS 3.17%, both inside tiles, open | top-route-5 sign-off |
-| Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | not measured: the top's sign-off run was stopped before its report | |
-| Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | not measured with the top's share, as above | |
+| Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | VDD 5.38%, VSS 4.25%, open | `make own-ir`, top-route-5 |
+| Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | VDD 5.38%, VSS 4.25% (top's share 5.12% and 3.97% against 1.3%), open | `make own-ir`, top-route-5 |
 | SLVT share of cells | <= 25% | tile 0.8%, top 4.1% (1,093 of 26,960), both routed | `make own-slvt`, tile-eco-1 and top-route-5 |
 | Tile utilization of the L, placed | 58% | 57.4% of the core's L | `make own-utilization`, tile-route-3 |
 | Scan chains | no chain over about 2,100 flops | tile 2 x 2,097; top 16 x 2,100 through the tiles, 3 x 1,802 to 1,803, reg_clk 80 | check_floorplan, top-place-3 |
