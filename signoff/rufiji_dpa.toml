@@ -52,6 +52,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1_ASAP7_75t_R lockup latches where a scan chain enters or leaves a tile, whose clock tree is skewed against the top's"
 
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[11]"]
+reason = "bit 11 is unused in every register of the map (doc/interface.rst, Registers: JOB takes bits 10:0 and 31:16, INJECT bits 15:12, 9:8 and 6:4), and writes to unused bits are ignored, so synthesis removes its holding register"
+
 [power]
 mode = "func"
 workload = "test=workload"
