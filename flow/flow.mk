@@ -45,7 +45,8 @@ common_hooks = 1_2_yosys.v:synth.tcl 1_synth.odb:scan_swap.tcl 2_1_floorplan.odb
 dpa_tile_hooks = 2_1_floorplan.odb:tile_outline.tcl 2_1_floorplan.odb:tile_notch.tcl \
   4_1_cts.odb:tile_cts.tcl 4_1_cts.odb:dpa_tile/route.mk
 rufiji_dpa_hooks = 2_1_floorplan.odb:top_outline.tcl 2_1_floorplan.odb:top_tracks.tcl 3_3_place_gp.odb:top_reserve.tcl \
-  3_3_place_gp.odb:top_cover.tcl 3_3_place_gp.odb:top_notch_logic.tcl 3_5_place_dp.odb:top_block.tcl \
+  3_3_place_gp.odb:top_cover.tcl 3_3_place_gp.odb:top_notch_logic.tcl \
+  3_4_place_resized.odb:top_scan_en.tcl 3_4_place_resized.odb:top_place_repair.tcl 3_5_place_dp.odb:top_block.tcl \
   4_1_cts.odb:rufiji_dpa/route.mk 4_1_cts.odb:top_clock.tcl 4_1_cts.odb:top_cts.tcl \
   5_1_grt.odb:top_check_placement.tcl 5_3_fillcell.odb:top_check_placement.tcl 6_1_fill.odb:final_rc.tcl
 FLOW_PERIOD = $(shell sed -nE 's/.*-period\s+(\S+).*/\1/p' $(FLOW_SDC) | head -1)
@@ -178,3 +179,24 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-gds
 	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/report_stage.tcl REPORT_STAGE=6_final \
 	  RUN_LOG_NAME_STEM=report_6_final
+
+# TOP ECO
+# The routed top of the base variant, repaired on its database (flow/top_eco.tcl): scan_en's buffer
+# tree, buffers behind the scan inputs, hold and setup repair, legalization of the new cells and
+# incremental routing. Kept as the variant eco beside base, and finished as the flow does.
+TOP_ECO_THREADS ?= 12
+TOP_ECO_ROUTE_PASSES ?= 6
+TOP_ECO_BASE = $(PROJECT_DIR)/build/flow/rufiji_dpa/results/asap7/rufiji_dpa/base
+TOP_ECO_RESULTS = $(PROJECT_DIR)/build/flow/rufiji_dpa/results/asap7/rufiji_dpa/eco
+.PHONY: flow-top-eco
+flow-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_BASE)/6_final.odb $(TOP_ECO_BASE)/6_final.spef $(FLOW_DIR)/top_eco.tcl \
+    $(FLOW_DIR)/top_scan_en.tcl $(FLOW_DIR)/top_check_placement.tcl $(PROJECT_DIR)/constraints/rufiji_dpa.func.sdc
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) \
+	  run RUN_SCRIPT=$(FLOW_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-gds

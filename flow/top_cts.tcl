@@ -340,6 +340,9 @@ write_db $::env(RESULTS_DIR)/4_0_tree.odb
 
 # check_placement's padding check scans a tile's whole bounding box, so the tiles are COVER while
 # post_cts.tcl legalizes and checks, as in placement.
+# Hold repair may use the kit's hold buffers (HB*), which the platform's dont-use list bars with
+# every *xp* cell; they give more delay for their area than BUFx2 at the fast corner.
 source $::env(FLOW_DIR)/top_cover.tcl
+unset_dont_use [get_lib_cells */HB*]
 source $::env(FLOW_DIR)/post_cts.tcl
 source $::env(FLOW_DIR)/top_block.tcl

@@ -33,6 +33,11 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/top_reserve.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/top_notch_logic.tcl
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/top_reserve.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/top_notch_logic.tcl
+# scan_en's buffer tree and the scan inputs' buffers come in ahead of the design repair after
+# placement (top_scan_en.tcl), since the func constraints hold scan_en constant; setup repair then
+# times the func mode again (top_place_repair.tcl).
+export PRE_RESIZE_TCL = $(FLOW_DIR)/top_scan_en.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/top_place_repair.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/top_cover.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/top_block.tcl
 export NOTCH_RESERVE = 10

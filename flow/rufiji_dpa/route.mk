@@ -12,10 +12,12 @@ export FLOW_SDC_FILE = $(SDC_FILE)
 
 # Setup repair after the tree stops after 200 moves. The replay gather into the sequencer and the
 # quantizer's conversion are matters of the RTL that no move recovers, and an unbounded repair
-# spent an hour retrying them. Hold repair is left out here: on the shift paths between gated and
-# free branches it stood still at -15.5 ns for 40 minutes and ignored its bound on moves.
+# spent an hour retrying them. On top-route-4 hold repair stood still at -15.5 ns for 40 minutes
+# on the shift paths, while scan_en reached 5,855 pins unbuffered and was timed free; with its
+# tree built at placement (top_scan_en.tcl) hold is repaired again, in a bounded number of passes
+# and with the kit's hold buffers (top_cts.tcl).
 export POST_CTS_SETUP_ITERATIONS = 200
-export POST_CTS_HOLD_PASSES = 0
+export POST_CTS_HOLD_PASSES = 8
 
 # ROUTING
 # Global routing repairs nothing: both setup misses after the tree lie in the RTL, and the shift
