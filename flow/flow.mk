@@ -157,6 +157,29 @@ ci-floorplan-bad: flow-place
 	    || { echo "check_floorplan missed the fault in $$item"; exit 1; }; done
 	@echo "check_floorplan rejected tests/cases/floorplan_bad.tcl as it should"
 
+# The placed top's tile and notch items on a known bad input (tests/cases/top_floorplan_bad.tcl),
+# outside CI, which builds no top database. CHECK_STAGE names the database (3_place by default).
+.PHONY: top-floorplan-bad
+top-floorplan-bad:
+	@if $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
+	    FLOORPLAN_CASE=$(PROJECT_DIR)/tests/cases/top_floorplan_bad.tcl; then \
+	  echo "check_floorplan passed a bad top floorplan"; exit 1; fi
+	@for item in tile_outlines notch_logic; do \
+	  grep -q "^CHECK $$item *FAIL" $(FLOW_LOGS)/check_floorplan_bad.log \
+	    || { echo "check_floorplan missed the fault in $$item"; exit 1; }; done
+	@echo "check_floorplan rejected tests/cases/top_floorplan_bad.tcl as it should"
+
+# routing_layers on a routed database (CHECK_STAGE, 6_final by default) with one net moved above
+# the level's top routing layer (tests/cases/routed_layers_bad.tcl)
+.PHONY: routed-layers-bad
+routed-layers-bad:
+	@if $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_layers_bad \
+	    CHECK_STAGE=$(or $(CHECK_STAGE),6_final) FLOORPLAN_CASE=$(PROJECT_DIR)/tests/cases/routed_layers_bad.tcl; then \
+	  echo "check_floorplan passed a net above the top routing layer"; exit 1; fi
+	@grep -q "^CHECK routing_layers *FAIL.* on M[0-9]" $(FLOW_LOGS)/check_layers_bad.log \
+	  || { echo "check_floorplan missed the net above the top routing layer"; exit 1; }
+	@echo "check_floorplan rejected tests/cases/routed_layers_bad.tcl as it should"
+
 # TILE TIMING ECO
 # Setup repair on the routed tile (flow/tile_eco.tcl), kept as the variant eco beside base. It
 # rebuilds whenever the routed base database changes, then finishes as the flow does: report,

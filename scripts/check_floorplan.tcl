@@ -76,11 +76,16 @@ foreach net [$block getNets] {
       }
     }
   }
+  # A routed net's layers come from its wire's decoder, one per path, point and via.
   set wire [$net getWire]
-  if {$wire ne "NULL" && [lindex [$wire getLayers] end] ne ""} {
-    foreach layer [$wire getLayers] {
-      if {[$layer getRoutingLevel] > $limit} {
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
         lappend high "[$net getName] on [$layer getName]"
+        break
       }
     }
   }

@@ -99,16 +99,23 @@ seen failing on its bad case in `tests/cases` (`make own-bad`, in CI).
 | Four-state reset check (Icarus) | `make fourstate` | `make fourstate-bad` |
 | Floorplan and scan targets of the placed tile | `make -f flow/flow.mk ci-place` | `ci-floorplan-bad`, `ci-place-bad` |
 
-One check of the signoff command cannot serve the design, and its row in `signoff/pending`
-starts with `tool:`. The `macros` check takes each tile as its bounding box, which covers the
-notch where the top keeps its own cells, so on the routed top (top-route-5) it counts 65,656
-overlaps that lie in the notches. In its place stands `scripts/check_floorplan.tcl` on the top
+Two checks of the signoff command cannot serve the design, and their rows in `signoff/pending`
+start with `tool:`. Both take each tile as its bounding box, which covers the notch where the
+top keeps its own cells. The `macros` check counts 65,656 overlaps on the routed top
+(top-route-5), all in the notches. The `placement` check's `legal` item fails check_placement's
+padding test at all eight tiles, and it still fails with every padding set to 0 on a copy of
+that database. In their place stands `scripts/check_floorplan.tcl` on the top
 (`make -f flow/flow.mk DESIGN=rufiji_dpa flow-script FLOW_SCRIPT=scripts/check_floorplan.tcl
 CHECK_STAGE=5_1_grt`), whose `tile_outlines` item found no cell within 1.08 um of a tile's L and
-whose `notch_logic` item found all 3,186 notch cells inside their notch. It ran on the globally
-routed database, where the cells stand as in the final one, because on the final database its
-`routing_layers` item stops with an error on the routed wires. Its `tile_outlines` item has not
-yet been seen failing on a bad input.
+whose `notch_logic` item found all 3,186 notch cells inside their notch (top-route-5). It ran on
+the globally routed database, where the cells stand as in the final one, because its
+`routing_layers` item then stopped with an error on routed wires; that item now reads each wire
+through its decoder. Both items fail on `tests/cases/top_floorplan_bad.tcl`
+(`make -f flow/flow.mk DESIGN=rufiji_dpa top-floorplan-bad`, seen on the placed top of
+top-trial-6), and `routing_layers` on `tests/cases/routed_layers_bad.tcl`
+(`make -f flow/flow.mk routed-layers-bad CHECK_STAGE=5_route`, seen on the routed tile of
+tile-route-4, where the item passes without the fault), neither in CI, which builds no routed
+database.
 
 ## Layout of the repository
 
@@ -140,6 +147,7 @@ Verilator, Icarus Verilog, Python 3 and, for `make model` only, rumur (Debian pa
 | `make tile-gds`, `make top-gds` | a level to GDS (the top builds the tile and its views first) |
 | `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make -f flow/flow.mk DESIGN=dpa_tile flow-eco` | the tile's timing ECO on its routed database (part of `make tile-gds`) |
+| `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco` | the top's ECO on its routed database (`flow/top_eco.tcl`: hold and setup repair, legalization, incremental routing), kept as the variant `eco`; not yet run to its end |
 | `make equiv-sequencer` | the proof that the sequencer after freeze equals the frozen one with the drain test's hold term (`equiv-sequencer-bad` must fail) |
 | `make own-checks`, `make scan-shift` | the project's own checks on the routed levels |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each and the own checks; it fails unless every step passes |
