@@ -1,4 +1,8 @@
 name,figure,value
+dpa_tile,bench_cycles,1600
+dpa_tile,bench_macs_per_cycle,192
+dpa_tile,bench_workload_end_ns,1688.51
+dpa_tile,bench_workload_start_ns,379.903
 dpa_tile,cell_area_um2,5727.52
 dpa_tile,core_area_um2,10974.7
 dpa_tile,die_area_um2,11202.1
