@@ -44,7 +44,8 @@ common_hooks = 1_2_yosys.v:synth.tcl 1_synth.odb:scan_swap.tcl 2_1_floorplan.odb
   4_1_cts.odb:post_cts.tcl 4_1_cts.odb:../constraints/$(DESIGN).func.sdc
 dpa_tile_hooks = 2_1_floorplan.odb:tile_outline.tcl 2_1_floorplan.odb:tile_notch.tcl \
   4_1_cts.odb:tile_cts.tcl 4_1_cts.odb:dpa_tile/route.mk
-rufiji_dpa_hooks = 2_1_floorplan.odb:top_outline.tcl 2_1_floorplan.odb:top_tracks.tcl 3_3_place_gp.odb:top_reserve.tcl \
+rufiji_dpa_hooks = 2_1_floorplan.odb:top_outline.tcl 2_1_floorplan.odb:top_tracks.tcl 2_4_floorplan_pdn.odb:top_pdn.tcl \
+  3_3_place_gp.odb:top_reserve.tcl \
   3_3_place_gp.odb:top_cover.tcl 3_3_place_gp.odb:top_notch_logic.tcl \
   3_4_place_resized.odb:top_scan_en.tcl 3_4_place_resized.odb:top_place_repair.tcl 3_5_place_dp.odb:top_block.tcl \
   4_1_cts.odb:rufiji_dpa/route.mk 4_1_cts.odb:top_clock.tcl 4_1_cts.odb:top_cts.tcl \

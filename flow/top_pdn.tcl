@@ -1,9 +1,11 @@
 # ARRAY POWER GRID
 # Rails on M1 and M2 in the south strip and the notches, each joined to the M7 straps by a via
-# stack. M7 straps run up the whole array and cross every tile's M6 supply pins. M8 and M9 form a
-# mesh of VDD and VSS pairs on a 25 um pitch, so each bump column and row of the 50 um
-# checkerboard has both rails under its pads. The top has no M5 or M6 straps of its own, which
-# would cross the tiles' grids.
+# stack. M7 straps run up the whole array to the die's edges and cross every tile's M6 supply
+# pins. M8 and M9 form a mesh of VDD and VSS pairs, M9 on a 25 um pitch under the bump columns and
+# M8 on 12.5 um. On a 25 um M8 pitch the bump rows fell midway between M8 pairs, and each bump's
+# current ran 5 to 8 um along M9 before reaching M8, which gave most of the static drop (4.1% at
+# the tiles on top-route-5). The top has no M5 or M6 straps of its own, which would cross the
+# tiles' grids.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -25,9 +27,10 @@ $tile_master setType CORE
 define_pdn_grid -name array -voltage_domains CORE -pins M9
 add_pdn_stripe -grid array -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid array -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid array -layer M7 -width 0.544 -spacing 0.416 -pitch 4.32 -offset 1.0
-add_pdn_stripe -grid array -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 10.0
-add_pdn_stripe -grid array -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 10.0
+add_pdn_stripe -grid array -layer M7 -width 0.544 -spacing 0.416 -pitch 4.32 -offset 1.0 \
+  -extend_to_boundary
+add_pdn_stripe -grid array -layer M8 -width 2.0 -spacing 1.2 -pitch 12.5 -offset 10.0
+add_pdn_stripe -grid array -layer M9 -width 2.0 -spacing 1.2 -pitch 25.0 -offset 10.0
 add_pdn_connect -grid array -layers {M1 M2}
 add_pdn_connect -grid array -layers {M2 M7}
 add_pdn_connect -grid array -layers {M7 M8}

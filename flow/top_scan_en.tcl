@@ -5,10 +5,10 @@
 # The tree is built here by odb: sinks are split by recursive bisection along the longer side into
 # clusters of at most 24 pins, each driven by a BUFx4 at its centre; those buffers in groups of at
 # most 12 by a BUFx8; and those by one BUFx12 behind the port. Each scan input that meets notch
-# logic directly gets a BUFx2 at its port, since buffer_ports skipped the inputs under case
-# analysis. scan_en is then timed free, so that the resizer's design repair sizes the tree for
-# slew and capacitance; flow/top_place_repair.tcl holds it at 0 again before setup repair. A net
-# that already has its tree is left as it is.
+# logic directly gets a BUFx2 at its port, since the chains are stitched after buffer_ports, while
+# the scan inputs still drove nothing. scan_en is then timed free, so that the resizer's design
+# repair sizes the tree for slew and capacitance; flow/top_place_repair.tcl holds it at 0 again
+# before setup repair. A net that already has its tree is left as it is.
 proc scan_en_bisect {items size} {
   if {[llength $items] <= $size} {
     return [list $items]

@@ -60,7 +60,7 @@ reason = "bit 11 is unused in every register of the map (doc/interface.rst, Regi
 [power]
 mode = "func"
 workload = "test=workload"
-# VDD and VSS bumps alternate on a 50 um checkerboard, columns centred on every other M8/M9 pair
+# VDD and VSS bumps alternate on a 50 um checkerboard, columns centred on every other M9 pair
 # (x = 12.68 + 50 i) and rows at y = 25.7 + 50 j. Each bump feeds its rail's M9 strap under its
 # 16 um pad at four points, 4 um apart.
 sources.VDD = [

@@ -20,10 +20,13 @@ export POST_CTS_SETUP_ITERATIONS = 200
 export POST_CTS_HOLD_PASSES = 8
 
 # ROUTING
-# Global routing repairs nothing: both setup misses after the tree lie in the RTL, and the shift
-# paths' hold repair had stopped moving. Detailed routing stops after four passes (the router
-# counts them from 0 to DETAILED_ROUTE_END_ITERATION): on top-route-3 the first three took 62, 87
-# and 65 minutes on 12 threads and left 2,767 markers, mostly M3 spacing. Antenna
+# Global routing repairs nothing. With global-route parasitics the broadcast into the northern
+# notches misses setup by 178 ps and the hold buffers' long nets reach 582 ps of slew, but the
+# flow's unbounded repair there stood at -107.9 ps for 1,300 moves (top-route-6) and was stopped;
+# the ECO on the routed database (top_eco.tcl) repairs them with a bound. Detailed routing stops
+# after four passes (the router counts them from 0 to DETAILED_ROUTE_END_ITERATION): on
+# top-route-3 the first three took 62, 87 and 65 minutes on 12 threads and left 2,767 markers,
+# mostly M3 spacing. Antenna
 # repair after detailed routing is skipped, since each repair reruns every pass; the repair before
 # global routing left no antenna violation on top-route-3, and check_antennas still reports.
 export SKIP_INCREMENTAL_REPAIR = 1

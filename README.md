@@ -11,18 +11,18 @@ that sees a mismatch replays its unverified beats from its own buffers.
 
 ![routed tile, the notch at the lower right](runs/tile_routed.png)
 
-**The design is not signed off.** The RTL is frozen. The tile is routed to GDS (run
-tile-route-3), its setup is closed by a threshold-voltage ECO on the routed database
-(tile-eco-1, `make -f flow/flow.mk DESIGN=dpa_tile flow-eco`), and its whole sign-off run,
-in parallel parts, passes every check but routing, whose 54 markers stand in
-`signoff/pending`. The top is routed to GDS (run top-route-5): global routing without overflow,
-detailed routing in four passes down to 288 router markers, 211 of them on `scan_en`, which
-reaches 5,855 pins without a buffer. Its sign-off run ran in parts on that database, without
-DRC, LVS and gate-level simulation; every miss stands in `signoff/pending`, as do the
-project's own checks that miss. Two RTL changes after freeze cut the top's two
-long paths, and setup after the tree went from -164.5 ps to -7.6 ps. The top's register tree
-spreads over 150 ps, so hold misses by up to 115 ps at the fast corner, on the scan paths and at
-the notch registers that take the tiles' outputs; hold is not repaired.
+**The design is not signed off.** The RTL is frozen. The tile is routed to GDS, its setup
+is closed by a threshold-voltage ECO on the routed database (`make -f flow/flow.mk
+DESIGN=dpa_tile flow-eco`), and its full sign-off run passes every check but routing, whose 54
+markers stand in `signoff/pending` (tile-eco-2, rebuilt from the checkout with every figure of
+tile-eco-1). The top was last routed to GDS and signed off in top-route-5, whose database is
+gone: 288 router markers, 211 of them on `scan_en`, which reached 5,855 pins without a buffer,
+hold misses of up to 174 ps, setup -133.8 ps into the northern notches and a static drop of
+4.09%; every miss stands in `signoff/pending`. Since then the top builds a buffer tree for
+`scan_en` at placement and repairs hold after the clock tree (top-route-6, at global routing:
+hold -113.2 ps over 335 endpoints with global-route parasitics), and its power mesh was
+changed after a trace of the drop (ir-trace-1), whose solver puts the new grid at 1.30% on VDD
+and 1.33% on VSS. The top has not been routed in detail or signed off since these changes.
 The figures below name what was measured.
 
 ## RTL freeze
