@@ -19,10 +19,12 @@ tile-eco-1). The top was last routed to GDS and signed off in top-route-5, whose
 gone: 288 router markers, 211 of them on `scan_en`, which reached 5,855 pins without a buffer,
 hold misses of up to 174 ps, setup -133.8 ps into the northern notches and a static drop of
 4.09%; every miss stands in `signoff/pending`. Since then the top builds a buffer tree for
-`scan_en` at placement and repairs hold after the clock tree (top-route-6, at global routing:
-hold -113.2 ps over 335 endpoints with global-route parasitics), and its power mesh was
-changed after a trace of the drop (ir-trace-1), whose solver puts the new grid at 1.30% on VDD
-and 1.33% on VSS. The top has not been routed in detail or signed off since these changes.
+`scan_en` at placement and repairs hold after the clock tree, and its power mesh was changed
+after a trace of the drop (ir-trace-1), whose solver puts the new grid at 1.30% on VDD and 1.33%
+on VSS. At global routing (top-route-7) hold is -113.2 ps over 335 endpoints and setup
+-177.9 ps with global-route parasitics, both traced to long leaf nets of the top's register tree
+and to hold buffers on functional nets. The top has not been routed in detail or signed off
+since these changes.
 The figures below name what was measured.
 
 ## RTL freeze
@@ -63,11 +65,11 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Tile gate-level simulation | pass | pass | tile-route-3 sign-off |
 | Top setup slack at SS, placed | >= -45 ps | +0.9 ps after repair | top-route-4 |
 | Top setup slack at SS, after the tree | >= 0 | -7.6 ps after bounded repair on the pipelined RTL (-164.5 ps on the frozen RTL), open | top-route-4 (top-route-3) |
-| Top setup slack at SS, signed off | >= 0 | -133.8 ps over 128 endpoints, the broadcast from the spine into the northern notch, open | top-route-5 sign-off |
-| Top hold, both modes, every corner | >= 0 | -108.6 to -173.8 ps over 1,250 to 2,230 endpoints, not repaired, open | top-route-5 sign-off |
+| Top setup slack at SS, signed off | >= 0 | -133.8 ps over 128 endpoints, the broadcast from the spine into the northern notch, open; -177.9 ps with global-route parasitics after hold repair (top-route-7) | top-route-5 sign-off, top-route-7 |
+| Top hold, both modes, every corner | >= 0 | -108.6 to -173.8 ps over 1,250 to 2,230 endpoints without hold repair, open; -113.2 ps over 335 endpoints at global routing after hold repair at the tree | top-route-5 sign-off, top-route-7 |
 | Top routing | no markers | global route without overflow; 288 router markers after four passes of detailed routing, 211 on the unbuffered `scan_en`, open | top-route-5 |
 | Flat timing of the array | >= 0 | setup -133.8 ps (func, SS), hold -114.5 ps (func and shift, FF), shift setup met; 3,148 drivers without parasitics, open | `make own-flat`, top-route-5 with tile-eco-1 |
-| Top static IR drop at the power-virus load | <= 1.6% | VDD 4.09%, VSS 3.17%, both inside tiles, open | top-route-5 sign-off |
+| Top static IR drop at the power-virus load | <= 1.6% | VDD 4.09%, VSS 3.17%, in the top's M8 and M9 mesh, open; the new mesh 1.30% and 1.33% in OpenROAD's solver, not signed off | top-route-5 sign-off, ir-trace-1 |
 | Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | VDD 5.38%, VSS 4.25%, open | `make own-ir`, top-route-5 |
 | Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | VDD 5.38%, VSS 4.25% (top's share 5.12% and 3.97% against 1.3%), open | `make own-ir`, top-route-5 |
 | SLVT share of cells | <= 25% | tile 0.8%, top 4.1% (1,093 of 26,960), both routed | `make own-slvt`, tile-eco-1 and top-route-5 |
