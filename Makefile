@@ -41,6 +41,7 @@ tile-views: tile-gds
 
 top-gds: tile-views
 	$(TOP_FLOW) flow-finish
+	$(TOP_FLOW) flow-top-eco
 
 top-views: top-gds
 	$(TOP_FLOW) flow-top-views

@@ -117,18 +117,19 @@ flow-views:
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/dpa_tile.spef
 	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS_DIR)/dpa_tile.sdc
 
-# Hand-off views of the routed top: LEF, one Liberty view a corner, netlist, SPEF and SDC
+# Hand-off views of the routed top after its ECO: LEF, one Liberty view a corner, netlist, SPEF and
+# SDC
 TOP_VIEWS_DIR = $(FLOW_WORK)/views
 .PHONY: flow-top-views
 flow-top-views:
 	mkdir -p $(TOP_VIEWS_DIR)
 	for corner in slow typical fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top_views.tcl CORNERS=$$corner VIEWS_DIR=$(TOP_VIEWS_DIR) \
-	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; done
-	cp $(FLOW_RESULTS)/6_final.v $(TOP_VIEWS_DIR)/rufiji_dpa.v
-	cp $(FLOW_RESULTS)/6_final.spef $(TOP_VIEWS_DIR)/rufiji_dpa.spef
-	cp $(FLOW_RESULTS)/6_final.sdc $(TOP_VIEWS_DIR)/rufiji_dpa.sdc
-	cp $(FLOW_RESULTS)/6_final.gds $(TOP_VIEWS_DIR)/rufiji_dpa.gds
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/top_views.tcl CORNERS=$$corner \
+	    VIEWS_DIR=$(TOP_VIEWS_DIR) RUN_LOG_NAME_STEM=views_$$corner || exit 1; done
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS_DIR)/rufiji_dpa.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_VIEWS_DIR)/rufiji_dpa.spef
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_VIEWS_DIR)/rufiji_dpa.sdc
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEWS_DIR)/rufiji_dpa.gds
 
 # CI
 # The tile through placement, held to its constraints and to its floorplan and scan targets.
@@ -205,22 +206,36 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	  RUN_LOG_NAME_STEM=report_6_final
 
 # TOP ECO
-# The routed top of the base variant, repaired on its database (flow/top_eco.tcl): scan_en's buffer
-# tree, buffers behind the scan inputs, hold and setup repair, legalization of the new cells and
-# incremental routing. Kept as the variant eco beside base, and finished as the flow does.
+# The routed top of the base variant, repaired on its database with its extracted parasitics
+# (flow/top_eco.tcl): the leaves of the late port registers and the setup paths take faster
+# flavours of their cells, which keep footprint and pins, and flow/tile_eco_apply.tcl makes the
+# swaps on a fresh copy of the routed database. Kept as the variant eco beside base, and finished
+# as the flow does. TOP_ECO_MODE=route, with hold buffers and incremental routing, is not part of
+# the flow (flow/top_eco.tcl).
 TOP_ECO_THREADS ?= 12
-TOP_ECO_ROUTE_PASSES ?= 6
+TOP_ECO_MODE ?= swaps
+TOP_ECO_ROUTE_PASSES ?= 3
+TOP_ECO_PORT_HOLD_CELLS ?= 4
+# register-tree leaves of the quantizer's port registers, which arrived late (top-route-9)
+TOP_ECO_FAST_LEAVES ?= clkbuf_leaf_53_clk_regs clkbuf_leaf_62_clk_regs clkbuf_leaf_68_clk_regs \
+  clkbuf_leaf_69_clk_regs
 TOP_ECO_BASE = $(PROJECT_DIR)/build/flow/rufiji_dpa/results/asap7/rufiji_dpa/base
 TOP_ECO_RESULTS = $(PROJECT_DIR)/build/flow/rufiji_dpa/results/asap7/rufiji_dpa/eco
+TOP_ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_MODE=$(TOP_ECO_MODE) \
+  TOP_ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) TOP_ECO_PORT_HOLD_CELLS=$(TOP_ECO_PORT_HOLD_CELLS) \
+  TOP_ECO_FAST_LEAVES="$(TOP_ECO_FAST_LEAVES)"
 .PHONY: flow-top-eco
 flow-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_BASE)/6_final.odb $(TOP_ECO_BASE)/6_final.spef $(FLOW_DIR)/top_eco.tcl \
-    $(FLOW_DIR)/top_scan_en.tcl $(FLOW_DIR)/top_check_placement.tcl $(PROJECT_DIR)/constraints/rufiji_dpa.func.sdc
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) \
-	  run RUN_SCRIPT=$(FLOW_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+    $(FLOW_DIR)/tile_eco_apply.tcl $(FLOW_DIR)/top_check_placement.tcl $(PROJECT_DIR)/constraints/rufiji_dpa.func.sdc
+	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	if [ "$(TOP_ECO_MODE)" = swaps ]; then \
+	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tile_eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply; fi
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-gds
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/report_stage.tcl REPORT_STAGE=6_final \
+	  RUN_LOG_NAME_STEM=report_6_final

@@ -1,10 +1,17 @@
 # TOP ECO ON THE ROUTED DATABASE
-# Starts from the routed top of the base variant and writes the variant eco beside it. It builds
-# scan_en's buffer tree and the scan inputs' buffers where the base lacks them (top-route-5, routed
-# before flow/top_scan_en.tcl joined the placement stage), repairs design rules, then hold with the
-# kit's hold buffers, then setup, legalizes the new and changed cells and routes the changed nets
-# incrementally. TOP_ECO_STOP=repair ends the run after the repairs, =global_route after global
-# routing, each without writing the final database.
+# Starts from the routed top of the base variant and writes the variant eco beside it. The repairs
+# read the extracted parasitics of the routed top (base/6_final.spef): with global-route
+# parasitics setup was 58.8 ps better than with extraction on top-route-9, and hold missed at
+# other endpoints. A swap between the L, R and SL flavours of a cell keeps its footprint and pins,
+# so its nets keep their wires.
+# TOP_ECO_MODE=swaps (the flow's mode) makes only such swaps: the leaves of the late port
+# registers, then setup repair by swaps. It writes them to eco_swaps.txt, one Tcl list of cell and
+# master a line, and flow/tile_eco_apply.tcl makes them on a fresh copy of the routed top.
+# TOP_ECO_MODE=route goes on with design rules, hold with the kit's hold buffers, legalization of
+# the new and resized cells and detailed routing of the nets whose pins changed. The router does
+# not keep to those nets on this database (top-eco-2 to top-eco-4 in runs/runs.rst), so this mode
+# is not part of the flow. TOP_ECO_STOP=repair ends a route run after the repairs,
+# =global_route after global routing, each without writing the final database.
 source $::env(SCRIPTS_DIR)/load.tcl
 set base [file join [file dirname $::env(RESULTS_DIR)] base]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -13,12 +20,21 @@ source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set eco_stop [expr {[info exists ::env(TOP_ECO_STOP)] ? $::env(TOP_ECO_STOP) : "route"}]
+set eco_mode [expr {[info exists ::env(TOP_ECO_MODE)] ? $::env(TOP_ECO_MODE) : "swaps"}]
 
-# What each cell and net is before the ECO, so that the nets that it changes lose their detailed
-# wires and are routed again
+# CELLS AND NETS BEFORE
+proc cell_family {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} family
+  return $family
+}
+proc cell_state {inst} {
+  list [cell_family [[$inst getMaster] getName]] [$inst getLocation] [$inst getOrient]
+}
 array set cell_before {}
+array set master_before {}
 foreach inst [$block getInsts] {
-  set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  set cell_before([$inst getName]) [cell_state $inst]
+  set master_before([$inst getName]) [[$inst getMaster] getName]
 }
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] {
@@ -35,83 +51,258 @@ foreach net [$block getNets] {
     set net_before([$net getName]) [net_pins $net]
   }
 }
-set cells_before [llength [$block getInsts]]
 
 # New cells go into the gaps that the filler cells held, and fillers come back after routing.
 remove_fillers
+set cells_before [llength [$block getInsts]]
 
-# Global routing follows each change from here on, and routes the new nets at its end.
+# PORT REGISTER CLOCK LEAVES
+# On top-route-9 the quantizer's port registers behind four leaves of the register tree arrived
+# up to 50.7 ps after the mean of the port registers at SS, against 44.45 ps; the leaf buffers
+# named in TOP_ECO_FAST_LEAVES take their SL flavour. The swaps come before the parasitics are
+# read, since the estimator stops on changes made outside the resizer (EST-0104), and the repairs
+# then see the earlier clock.
+foreach name $::env(TOP_ECO_FAST_LEAVES) {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "ECO leaf buffer $name not found"
+  }
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {_ASAP7_75t_SL} fast
+  if {$fast ne $master && ![$inst swapMaster [$db findMaster $fast]]} {
+    error "ECO swap of $name to $fast failed"
+  }
+  puts "ECO leaf $name: $master to $fast"
+}
+
+# PARASITICS
+# In the swaps mode every net keeps its extracted parasitics: a swap keeps the pins, and with the
+# nets of swapped cells estimated again from their global routes the repair ended at +5.3 ps
+# where the extracted database gave -47.4 ps (top-eco-5). In the route mode global routing loads the routes kept in the
+# database and follows each change, and every net first gets its global-route estimate, which
+# the extraction then replaces. The global router's callbacks on a swap need its incremental mode
+# open in either mode, or the resizer crashes.
 log_cmd global_route -start_incremental
-
-# SCAN ENABLE AND SCAN INPUTS
-# A base built before the placement stage had scan_en's tree gets it here (top_scan_en.tcl leaves a
-# net that has its tree alone). It is built by odb rather than by the resizer, whose repair with
-# global-route parasitics spent over 25 minutes on this one net, or insert_buffer, which stops with
-# a floating-point exception in the detailed placer on the routed top. It is built before global
-# routing starts, so that its nets get their routes with the rest.
-source $::env(FLOW_DIR)/top_scan_en.tcl
+if {$eco_mode eq "route"} {
+  log_cmd estimate_parasitics -global_routing
+}
+foreach corner {slow fast} {
+  log_cmd read_spef -corner $corner $base/6_final.spef
+}
 
 # CONSTRAINTS
-# As in flow/post_cts.tcl: scan_en is timed free, so that the shift paths into the scan inputs get
-# hold repair at the fast corner, and its setup belongs to the shift mode.
+# Read after the parasitics, since the port budgets count from the mean clock arrival. scan_en is
+# timed free as in flow/post_cts.tcl, so that hold at the scan inputs of the flops is repaired, and
+# the scan inputs' ports are timed for hold as in the shift mode; their setup belongs to that mode.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/rufiji_dpa.func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_in*]
+set_false_path -setup -from [get_ports scan_in*]
 
 proc report_eco_timing {step} {
   foreach corner {slow fast} {
-    report_checks -path_delay max -scenes $corner -format end -group_path_count 3 -digits 1
-    report_checks -path_delay min -scenes $corner -format end -group_path_count 3 -digits 1
+    report_checks -path_delay max -scenes $corner -format end -group_path_count 5 -digits 1
+    report_checks -path_delay min -scenes $corner -format end -group_path_count 5 -digits 1
   }
   puts [format "ECO %s setup %.1f ps tns %.1f ps hold %.1f ps holdtns %.1f ps" $step \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
   report_check_types -max_slew -max_capacitance -violators
 }
+report_eco_timing before
 
-# PARASITICS
-# The repairs read every net's parasitics from its global route: extracted parasitics would stay
-# on a net that keeps its name after a change. The routed database keeps its global routes, the
-# new nets are routed here, and global routing follows the repairs again.
-log_cmd global_route -end_incremental
-log_cmd global_route -start_incremental
-log_cmd estimate_parasitics -global_routing
-report_eco_timing tree
+
+# BUFFERS BY ODB
+# A buffer of the given master goes in before a load pin, at the given point; the legalizer
+# places it. insert_buffer stops with a segmentation fault in its naming on this netlist.
+set ::eco_index 0
+proc eco_buffer_before {iterm master_name x y prefix} {
+  set block [ord::get_db_block]
+  set index [incr ::eco_index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "${prefix}_$index"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [$iterm getNet]
+  set new_net [odb::dbNet_create $block "${prefix}_net_$index"]
+  $iterm disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  $iterm connect $new_net
+}
 
 # DESIGN RULES
-log_cmd repair_design -verbose
-puts "scan_en drives [llength [[[$block findBTerm scan_en] getNet] getITerms]] pins after repair"
-report_eco_timing design
+if {$eco_mode eq "route"} {
+  log_cmd repair_design -verbose
+  report_eco_timing design
+}
+
+
+# SETUP
+# The swap move also takes a hold buffer (HB4xp67) for a buffer of another footprint (BUFx4) and
+# a flop for its larger size (SDFHx1 to SDFHx2), so in the swaps mode hold buffers and flops are
+# left alone.
+if {$eco_mode eq "swaps"} {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match HB* [$master getName]] || [$master isSequential]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+# The last-gasp phase sizes cells up, which the swaps mode cannot take.
+log_cmd repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp -verbose
+report_eco_timing setup
+
+# SWAP LIST
+# Every change so far must be a swap between flavours of one cell.
+if {$eco_mode eq "swaps"} {
+  set output [open $::env(RESULTS_DIR)/eco_swaps.txt w]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists master_before($name)]} {
+      error "ECO added $name, which would need routing"
+    }
+    set master [[$inst getMaster] getName]
+    if {$master eq $master_before($name)} continue
+    if {[cell_family $master] ne [cell_family $master_before($name)]} {
+      error "ECO changed $name from $master_before($name) to $master, which is no flavour swap"
+    }
+    puts $output [list $name $master]
+    incr swapped
+  }
+  close $output
+  if {[llength [$block getInsts]] != $cells_before} {
+    error "ECO removed cells"
+  }
+  puts "ECO flavour swaps $swapped written"
+  exit
+}
 
 # HOLD
 # The kit's hold buffers (HB*), which the platform's dont-use list bars with every *xp* cell, give
 # more delay for their area than BUFx2 at the fast corner.
 unset_dont_use [get_lib_cells */HB*]
-if {[info exists ::env(TOP_ECO_DEBUG)]} {
-  set_debug_level RSZ repair_hold 3
-}
-log_cmd repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose {*}[expr {[info exists ::env(TOP_ECO_HOLD_ARGS)] ? $::env(TOP_ECO_HOLD_ARGS) : ""}]
+log_cmd repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
 report_eco_timing hold
 
-# SETUP
-log_cmd repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
-report_eco_timing setup
+
+# SETUP AFTER HOLD
+log_cmd repair_timing -setup -setup_margin 5 -sequence vt_swap -verbose
+report_eco_timing swaps
+
+# HOLD BEHIND THE SCAN INPUT PORTS
+# Hold repair leaves the endpoints whose path starts at a scan input port (scan_in[16] to
+# u_reg_file/core_rdata[19]/SI at -78.3 ps, top-route-9), and insert_buffer stops with a
+# segmentation fault in its naming on this netlist. Hold buffers go in by odb before each such
+# pin, one at a time while its hold slack is below the margin and its setup slack allows, at most
+# TOP_ECO_PORT_HOLD_CELLS each; the legalizer places them.
+proc eco_hold_chain {pin_name master_name limit} {
+  set pin [get_pins $pin_name]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set box [$inst getBBox]
+  set added 0
+  while {$added < $limit && [get_property $pin slack_min] < 5 && [get_property $pin slack_max] > 100} {
+    eco_buffer_before $iterm $master_name [$box xMin] [$box yMin] eco_hold
+    incr added
+  }
+  puts [format "ECO hold cells %d before %s, hold %.1f ps setup %.1f ps" $added $pin_name \
+    [get_property $pin slack_min] [get_property $pin slack_max]]
+}
+foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  if {[get_property [get_property $path startpoint] is_port]} {
+    eco_hold_chain [get_full_name [get_property $path endpoint]] HB4xp67_ASAP7_75t_R $::env(TOP_ECO_PORT_HOLD_CELLS)
+  }
+}
+report_eco_timing ports
+
+# SLEW LEFT BY THE REPAIR
+# Three pins stayed over the slew limit after repair_design on top-route-9: the scan-out port
+# buffers (BUFx3 and BUFx4) drive about 300 um of wire to their ports, and the scan inputs 14 and
+# 15 run about 130 um from wire13007 and wire13003 across the tiles, where the repair places no
+# buffer. A buffer that drives a violating pin takes BUFx12f of its flavour; a violating load pin
+# gets a BUFx16f halfway along its net, which the legalizer moves to the nearest free row. These
+# changes and the hold buffers behind the ports are made by odb after the last repair, since the
+# estimator stops on changes made outside the resizer (EST-0104).
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && $name ni $pins} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+foreach name [eco_slew_violators] {
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    puts "ECO slew at $name, a port, left as it is"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set master [[$inst getMaster] getName]
+  if {[get_property $pin direction] eq "output"} {
+    if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+      if {![$inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$flavour]]} {
+        error "ECO swap of [$inst getName] to BUFx12f_ASAP7_75t_$flavour failed"
+      }
+      puts "ECO slew at $name: $master to BUFx12f_ASAP7_75t_$flavour"
+    } else {
+      puts "ECO slew at $name, driven by $master, left as it is"
+    }
+    continue
+  }
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  set driver NULL
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq "NULL"} {
+    puts "ECO slew at $name, a net without a cell driver, left as it is"
+    continue
+  }
+  lassign [$driver getAvgXY] - x1 y1
+  lassign [$iterm getAvgXY] - x2 y2
+  eco_buffer_before $iterm BUFx16f_ASAP7_75t_R [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] eco_slew
+  puts "ECO slew at $name: buffer halfway from [[$driver getInst] getName]"
+}
+report_eco_timing slew
 puts "ECO cells added [expr {[llength [$block getInsts]] - $cells_before}]"
 if {$eco_stop eq "repair"} {
   exit
 }
 
+# FLAVOUR SWAPS HELD BACK
+# A swapped cell keeps in the database the access points of its former master, which the router
+# reads, so the swaps are taken back for routing and made again on the routed database.
+set swaps {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)] || [cell_state $inst] ne $cell_before($name)} continue
+  set master [[$inst getMaster] getName]
+  if {$master ne $master_before($name)} {
+    lappend swaps $inst $master
+    $inst swapMaster [$db findMaster $master_before($name)]
+  }
+}
+
 # LEGALIZATION
-# Cells that the repairs left as they were are locked, so that only new and resized cells move;
-# the tree's trunk stays FIRM. The tiles are COVER for the placer (top_cover.tcl).
+# Cells that the repairs left in place with their footprint are locked, so that only new and
+# resized cells move. The tiles are COVER for the placer (top_cover.tcl).
 [$db findMaster dpa_tile] setType COVER
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists cell_before($name)]} continue
-  if {[list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] ne $cell_before($name)} continue
+  if {![info exists cell_before($name)] || [cell_state $inst] ne $cell_before($name)} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -127,15 +318,13 @@ source $::env(FLOW_DIR)/top_check_placement.tcl
 log_cmd check_placement -verbose
 
 # CHANGED NETS
-# A net loses its detailed wire when its pins changed or a cell on it moved or changed its master.
+# A net loses its detailed wire when its pins changed or a cell on it moved or changed its
+# footprint.
 set changed_cells 0
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists cell_before($name)] &&
-      [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] eq $cell_before($name)} {
-    continue
-  }
+  if {[info exists cell_before($name)] && [cell_state $inst] eq $cell_before($name)} continue
   incr changed_cells
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -151,6 +340,7 @@ foreach net [$block getNets] {
     dict set touched $name 1
   }
 }
+
 set unwired 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
@@ -161,7 +351,7 @@ foreach name [dict keys $touched] {
     incr unwired
   }
 }
-puts "ECO cells new, moved or resized $changed_cells; nets to route again [dict size $touched], wires removed $unwired"
+puts "ECO flavour swaps [expr {[llength $swaps] / 2}]; cells new, moved or resized $changed_cells; nets to route again [dict size $touched], wires removed $unwired"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 if {$eco_stop eq "global_route"} {
   write_db $::env(RESULTS_DIR)/5_1_grt.odb
@@ -177,6 +367,14 @@ foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX
 }
 log_cmd detailed_route {*}$route_args
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
+
+# FLAVOUR SWAPS ON THE ROUTED DATABASE
+foreach {inst master} $swaps {
+  if {![$inst swapMaster [$db findMaster $master]]} {
+    error "ECO swap of [$inst getName] to $master failed"
+  }
+}
+puts "ECO flavour swaps made [expr {[llength $swaps] / 2}] after routing"
 write_db $::env(RESULTS_DIR)/5_2_route.odb
 
 # FILL

@@ -20,11 +20,11 @@ rufiji_dpa,core_area_um2,111009
 rufiji_dpa,die_area_um2,112572
 rufiji_dpa,excepted_endpoints,1260
 rufiji_dpa,exceptions,16
-rufiji_dpa,hold_slack_ns,-0.091901
+rufiji_dpa,hold_slack_ns,-0.09199
 rufiji_dpa,max_delays_ns,10.889
 rufiji_dpa,period_ns,0.889
-rufiji_dpa,power_mw,144.528
-rufiji_dpa,setup_slack_ns,-0.061753
+rufiji_dpa,power_mw,144.566
+rufiji_dpa,setup_slack_ns,0.006684
 rufiji_dpa,synth_cells,25430
 rufiji_dpa,timed_endpoints,25520
 rufiji_dpa,wire_length_um,397944

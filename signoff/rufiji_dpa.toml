@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/flow/rufiji_dpa/results/asap7/rufiji_dpa/base/1_2_yosys.v"
-odb = "build/flow/rufiji_dpa/results/asap7/rufiji_dpa/base/6_final.odb"
-gds = "build/flow/rufiji_dpa/results/asap7/rufiji_dpa/base/6_final.gds"
+odb = "build/flow/rufiji_dpa/results/asap7/rufiji_dpa/eco/6_final.odb"
+gds = "build/flow/rufiji_dpa/results/asap7/rufiji_dpa/eco/6_final.gds"
 
 [[mode]]
 name = "func"

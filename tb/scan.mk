@@ -9,12 +9,13 @@ SCAN_TOP     ?= rufiji_dpa
 SCAN_TILE_RESULTS := build/flow/dpa_tile/results/asap7/dpa_tile/base
 SCAN_TILE_FINAL := build/flow/dpa_tile/results/asap7/dpa_tile/eco
 SCAN_TOP_RESULTS  := build/flow/rufiji_dpa/results/asap7/rufiji_dpa/base
+SCAN_TOP_FINAL    := build/flow/rufiji_dpa/results/asap7/rufiji_dpa/eco
 
 ifeq ($(SCAN_TOP),dpa_tile)
 SCAN_NETLISTS ?= $(SCAN_TILE_FINAL)/6_final.v
 SCAN_CHAINS   ?= $(SCAN_TILE_RESULTS)/scan_chains.txt
 else
-SCAN_NETLISTS ?= $(SCAN_TOP_RESULTS)/6_final.v $(SCAN_TILE_FINAL)/6_final.v
+SCAN_NETLISTS ?= $(SCAN_TOP_FINAL)/6_final.v $(SCAN_TILE_FINAL)/6_final.v
 SCAN_CHAINS   ?= $(SCAN_TOP_RESULTS)/scan_chains.txt
 endif
 

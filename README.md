@@ -15,13 +15,16 @@ that sees a mismatch replays its unverified beats from its own buffers.
 is closed by a threshold-voltage ECO on the routed database (`make -f flow/flow.mk
 DESIGN=dpa_tile flow-eco`), and its full sign-off run passes every check but routing, whose 54
 markers stand in `signoff/pending` (tile-eco-2, rebuilt from the checkout with every figure of
-tile-eco-1). The top is routed to GDS (top-route-9) and its sign-off ran in parts, every check
-but the DRC and LVS decks, which did not finish in the session: setup -61.8 ps over 41 endpoints
-(the replay request into the input stage), hold -59.3 to -91.9 ps over 3 to 96 endpoints, 29
-pins over the slew limit, 19 port registers over the port skew limit by up to 6.2 ps, 225 rule
-markers and 32 shorts in the south strip, and the static drop within its limit (1.29% and
+tile-eco-1). The top is routed to GDS (top-route-9), and an ECO on its routed database
+(top-eco-6, `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco`) swaps 73 cells between
+flavours of the same footprint, which keeps every wire: setup is met (+6.7 ps at SS) and the port-register skew is
+within its limit (42.8 ps against 44.45 ps). Its sign-off ran in parts: hold misses by -59.3 to
+-92.0 ps over 3 to 96 endpoints, 29 pins exceed the slew limit, 225 rule markers and 32 shorts
+stay in the south strip (12 shorts in LVS), and the static drop is within its limit (1.29% and
 1.33% against 1.6%). Gate-level simulation, the function checks and the scan shift through all
-20 chains pass. Every miss stands in `signoff/pending`. Since top-route-7 the top moves the one
+20 chains pass. The hold and slew fixes need new cells and wires, and the router's incremental
+mode stops on the routed top with DRT-1231, also with no change made (top-eco-2 to top-eco-4 in
+runs/runs.rst). Every miss stands in `signoff/pending`. Since top-route-7 the top moves the one
 register-tree leaf that the builder hung 168 um from its driver, routes globally with the
 router's resistance-aware layer assignment, which took the broadcast into the northern notches
 off M2 and M3, and repairs design rules, setup and hold at global routing with bounds.
@@ -65,19 +68,20 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Tile gate-level simulation | pass | pass | tile-route-3 sign-off |
 | Top setup slack at SS, placed | >= -45 ps | +0.9 ps after repair | top-route-4 |
 | Top setup slack at SS, after the tree | >= 0 | -7.6 ps after bounded repair on the pipelined RTL (-164.5 ps on the frozen RTL), open | top-route-4 (top-route-3) |
-| Top setup slack at SS, signed off | >= 0 | -61.8 ps over 41 endpoints, the replay request from the tiles into the input stage, open; -3.0 ps with global-route parasitics after the repair at global routing | top-route-9 sign-off |
-| Top hold, both modes, every corner | >= 0 | func -59.3 to -76.2 ps over 3 to 88 endpoints, shift -68.1 to -91.9 ps over 11 to 96 endpoints from the scan input ports, open | top-route-9 sign-off |
-| Top routing | no markers | global route without overflow; 225 rule markers and 32 shorts after four passes of detailed routing, all but two in the south strip, no open net, open | top-route-9 sign-off |
-| Flat timing of the array | >= 0 | setup -67.5 ps (func, SS), hold -59.3 ps (func, FF, 975 endpoints) and -56.0 ps (shift, FF), shift setup met; every driver with a load has parasitics, open | `make own-flat`, top-route-9 with tile-eco-2 |
-| Top static IR drop at the power-virus load | <= 1.6% | VDD 1.29%, VSS 1.33% | top-route-9 sign-off |
-| Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | VDD 1.87%, VSS 1.94% | `make own-ir`, top-route-9 |
-| Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | VDD 1.87%, VSS 1.94%; the top's share 1.61% and 1.67% against its 1.3% budget, open | `make own-ir`, top-route-9 |
-| SLVT share of cells | <= 25% | tile 0.8%, top 3.9% (1,250 of 32,488), both routed | `make own-slvt`, tile-eco-2 and top-route-9 |
+| Top setup slack at SS, signed off | >= 0 | +6.7 ps after 73 flavour swaps on the routed database (-61.8 ps over 41 endpoints on top-route-9) | top-eco-6 sign-off |
+| Top port-register skew | 5% of the period (44.45 ps) | 42.8 ps after four register-tree leaves took their SL flavour (50.7 ps on top-route-9) | top-eco-6 sign-off |
+| Top hold, both modes, every corner | >= 0 | func -59.3 to -76.2 ps over 3 to 88 endpoints, shift -68.1 to -92.0 ps over 11 to 96 endpoints from the scan input ports, open | top-eco-6 sign-off |
+| Top routing | no markers | global route without overflow; 225 rule markers and 32 shorts after four passes of detailed routing, all but two in the south strip, no open net; LVS finds 12 of the shorts, open | top-eco-6 sign-off |
+| Flat timing of the array | >= 0 | setup -30.7 ps (func, SS, 40 endpoints), hold -59.3 ps (func, FF, 975 endpoints) and -57.3 ps (shift, FF), shift setup met; every driver with a load has parasitics, open | `make own-flat`, top-eco-6 with tile-eco-2 |
+| Top static IR drop at the power-virus load | <= 1.6% | VDD 1.29%, VSS 1.33% | top-eco-6 sign-off |
+| Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | VDD 1.87%, VSS 1.94% | `make own-ir`, top-eco-6 |
+| Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | VDD 1.87%, VSS 1.94%; the top's share 1.61% and 1.67% against its 1.3% budget, open | `make own-ir`, top-eco-6 |
+| SLVT share of cells | <= 25% | tile 0.8%, top 4.1% (1,323 of 32,488), both routed | `make own-slvt`, tile-eco-2 and top-eco-6 |
 | Tile utilization of the L, placed | 58% | 57.4% of the core's L | `make own-utilization`, tile-route-3 |
 | Scan chains | no chain over about 2,100 flops | tile 2 x 2,097; top 16 x 2,100 through the tiles, 3 x 1,802 to 1,803, reg_clk 80 | check_floorplan, top-place-3 |
-| Scan shift through every chain | pass | pass: tile ECO netlist, 2 chains; routed top netlist with the tile's ECO netlist, 20 chains | `make scan-shift`, tile-eco-1 and top-route-9 |
+| Scan shift through every chain | pass | pass: tile ECO netlist, 2 chains; routed top netlist with the tile's ECO netlist, 20 chains | `make scan-shift`, tile-eco-1 and top-eco-6 |
 | Tile cells | about 24,000 | 36,570 placed, 43,345 routed | tile-route-3 |
-| Top cells | about 14,000 | 32,488 routed | top-route-9 |
+| Top cells | about 14,000 | 32,488 routed | top-route-9 (top-eco-6) |
 
 The tile and top are larger than planned. The residue checks (two 48-bit mod-3 trees and
 the mod-7 trees per lane), the Booth trees mapped without the library's full adders (which
@@ -148,7 +152,7 @@ Verilator, Icarus Verilog, Python 3 and, for `make model` only, rumur (Debian pa
 | `make tile-gds`, `make top-gds` | a level to GDS (the top builds the tile and its views first) |
 | `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make -f flow/flow.mk DESIGN=dpa_tile flow-eco` | the tile's timing ECO on its routed database (part of `make tile-gds`) |
-| `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco` | the top's ECO on its routed database (`flow/top_eco.tcl`: hold and setup repair, legalization, incremental routing), kept as the variant `eco`; not yet run to its end |
+| `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco` | the top's ECO on its routed database (`flow/top_eco.tcl`, part of `make top-gds`): flavour swaps of the late port registers' clock leaves and of the setup paths, made on a fresh copy by `flow/tile_eco_apply.tcl`, kept as the variant `eco` |
 | `make equiv-sequencer` | the proof that the sequencer after freeze equals the frozen one with the drain test's hold term (`equiv-sequencer-bad` must fail) |
 | `make own-checks`, `make scan-shift` | the project's own checks on the routed levels |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each and the own checks; it fails unless every step passes |
