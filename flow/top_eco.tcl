@@ -8,10 +8,11 @@
 # registers, then setup repair by swaps. It writes them to eco_swaps.txt, one Tcl list of cell and
 # master a line, and flow/tile_eco_apply.tcl makes them on a fresh copy of the routed top.
 # TOP_ECO_MODE=route goes on with design rules, hold with the kit's hold buffers, legalization of
-# the new and resized cells and detailed routing of the nets whose pins changed. The router does
-# not keep to those nets on this database (top-eco-2 to top-eco-4 in runs/runs.rst), so this mode
-# is not part of the flow. TOP_ECO_STOP=repair ends a route run after the repairs,
-# =global_route after global routing, each without writing the final database.
+# the new and resized cells and detailed routing of the nets whose pins changed. The router's
+# incremental mode stops on this database with DRT-1231, also with no change made (top-eco-2 to
+# top-eco-4 in runs/runs.rst), so this mode is not part of the flow. TOP_ECO_STOP=repair ends a
+# route run after the repairs, =global_route after global routing, each without writing the
+# final database.
 source $::env(SCRIPTS_DIR)/load.tcl
 set base [file join [file dirname $::env(RESULTS_DIR)] base]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -78,10 +79,10 @@ foreach name $::env(TOP_ECO_FAST_LEAVES) {
 # PARASITICS
 # In the swaps mode every net keeps its extracted parasitics: a swap keeps the pins, and with the
 # nets of swapped cells estimated again from their global routes the repair ended at +5.3 ps
-# where the extracted database gave -47.4 ps (top-eco-5). In the route mode global routing loads the routes kept in the
-# database and follows each change, and every net first gets its global-route estimate, which
-# the extraction then replaces. The global router's callbacks on a swap need its incremental mode
-# open in either mode, or the resizer crashes.
+# where the extracted database gave -47.4 ps (top-eco-5). In the route mode global routing loads
+# the routes kept in the database and follows each change, and every net first gets its
+# global-route estimate, which the extraction then replaces. The global router's callbacks on a
+# swap need its incremental mode open in either mode, or the resizer crashes.
 log_cmd global_route -start_incremental
 if {$eco_mode eq "route"} {
   log_cmd estimate_parasitics -global_routing
@@ -113,7 +114,6 @@ proc report_eco_timing {step} {
   report_check_types -max_slew -max_capacitance -violators
 }
 report_eco_timing before
-
 
 # BUFFERS BY ODB
 # A buffer of the given master goes in before a load pin, at the given point; the legalizer

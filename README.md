@@ -20,8 +20,9 @@ tile-eco-1). The top is routed to GDS (top-route-9), and an ECO on its routed da
 flavours of the same footprint, which keeps every wire: setup is met (+6.7 ps at SS) and the port-register skew is
 within its limit (42.8 ps against 44.45 ps). Its sign-off ran in parts: hold misses by -59.3 to
 -92.0 ps over 3 to 96 endpoints, 29 pins exceed the slew limit, 225 rule markers and 32 shorts
-stay in the south strip (12 shorts in LVS), and the static drop is within its limit (1.29% and
-1.33% against 1.6%). Gate-level simulation, the function checks and the scan shift through all
+stay in the south strip (12 shorts in LVS), the DRC deck finds 72,041 V6 spacing markers in the
+power grid's stacks from M2 to M7 besides 21 signal markers, and the static drop is within its
+limit (1.29% and 1.33% against 1.6%). Gate-level simulation, the function checks and the scan shift through all
 20 chains pass. The hold and slew fixes need new cells and wires, and the router's incremental
 mode stops on the routed top with DRT-1231, also with no change made (top-eco-2 to top-eco-4 in
 runs/runs.rst). Every miss stands in `signoff/pending`. Since top-route-7 the top moves the one
@@ -72,6 +73,7 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Top port-register skew | 5% of the period (44.45 ps) | 42.8 ps after four register-tree leaves took their SL flavour (50.7 ps on top-route-9) | top-eco-6 sign-off |
 | Top hold, both modes, every corner | >= 0 | func -59.3 to -76.2 ps over 3 to 88 endpoints, shift -68.1 to -92.0 ps over 11 to 96 endpoints from the scan input ports, open | top-eco-6 sign-off |
 | Top routing | no markers | global route without overflow; 225 rule markers and 32 shorts after four passes of detailed routing, all but two in the south strip, no open net; LVS finds 12 of the shorts, open | top-eco-6 sign-off |
+| Top DRC deck | no markers | 72,041 V6 spacing markers in the power grid's stacks from M2 to M7 and 21 signal markers in the south strip, on 235 of 1,173 windows, open | top-eco-6 sign-off |
 | Flat timing of the array | >= 0 | setup -30.7 ps (func, SS, 40 endpoints), hold -59.3 ps (func, FF, 975 endpoints) and -57.3 ps (shift, FF), shift setup met; every driver with a load has parasitics, open | `make own-flat`, top-eco-6 with tile-eco-2 |
 | Top static IR drop at the power-virus load | <= 1.6% | VDD 1.29%, VSS 1.33% | top-eco-6 sign-off |
 | Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | VDD 1.87%, VSS 1.94% | `make own-ir`, top-eco-6 |
