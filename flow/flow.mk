@@ -206,32 +206,56 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	  RUN_LOG_NAME_STEM=report_6_final
 
 # TOP ECO
-# The routed top of the base variant, repaired on its database with its extracted parasitics
-# (flow/top_eco.tcl): the leaves of the late port registers and the setup paths take faster
-# flavours of their cells, which keep footprint and pins, and flow/tile_eco_apply.tcl makes the
-# swaps on a fresh copy of the routed database. Kept as the variant eco beside base, and finished
-# as the flow does. TOP_ECO_MODE=route, with hold buffers and incremental routing, is not part of
-# the flow (flow/top_eco.tcl).
+# The routed top of the base variant, repaired on its database in two steps (flow/top_eco.tcl),
+# each kept as a variant beside base and finished as the flow does.
+# The variant hold (TOP_ECO_MODE=route): design rules, hold with the kit's hold buffers and the
+# leaves of the late port registers; the changed nets are routed alone, with every other wire held
+# as special wires (flow/top_eco_route.tcl), and their wires are copied into a fresh copy of the
+# database (flow/top_eco_apply.tcl). Its setup swaps are timed on global-route parasitics.
+# The variant eco (TOP_ECO_MODE=swaps) from hold: setup repair by flavour swaps on hold's extracted
+# parasitics, which keep footprint and pins and so every wire. Both variants give the power grid's
+# V6 arrays the deck's cut spacing (flow/top_pdn_vias.tcl).
 TOP_ECO_THREADS ?= 12
-TOP_ECO_MODE ?= swaps
-TOP_ECO_ROUTE_PASSES ?= 3
+TOP_ECO_ROUTE_PASSES ?= 8
 TOP_ECO_PORT_HOLD_CELLS ?= 4
 # register-tree leaves of the quantizer's port registers, which arrived late (top-route-9)
 TOP_ECO_FAST_LEAVES ?= clkbuf_leaf_53_clk_regs clkbuf_leaf_62_clk_regs clkbuf_leaf_68_clk_regs \
   clkbuf_leaf_69_clk_regs
 TOP_ECO_BASE = $(PROJECT_DIR)/build/flow/rufiji_dpa/results/asap7/rufiji_dpa/base
+TOP_HOLD_RESULTS = $(PROJECT_DIR)/build/flow/rufiji_dpa/results/asap7/rufiji_dpa/hold
 TOP_ECO_RESULTS = $(PROJECT_DIR)/build/flow/rufiji_dpa/results/asap7/rufiji_dpa/eco
-TOP_ECO_ORFS = $(ORFS) FLOW_VARIANT=eco NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_MODE=$(TOP_ECO_MODE) \
-  TOP_ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) TOP_ECO_PORT_HOLD_CELLS=$(TOP_ECO_PORT_HOLD_CELLS) \
-  TOP_ECO_FAST_LEAVES="$(TOP_ECO_FAST_LEAVES)"
-.PHONY: flow-top-eco
+TOP_ECO_ORFS = $(ORFS) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) \
+  TOP_ECO_PORT_HOLD_CELLS=$(TOP_ECO_PORT_HOLD_CELLS) TOP_ECO_FAST_LEAVES="$(TOP_ECO_FAST_LEAVES)"
+TOP_HOLD_ORFS = $(TOP_ECO_ORFS) FLOW_VARIANT=hold TOP_ECO_MODE=route TOP_ECO_SOURCE=base
+TOP_SWAPS_ORFS = $(TOP_ECO_ORFS) FLOW_VARIANT=eco TOP_ECO_MODE=swaps TOP_ECO_SOURCE=hold
+TOP_ECO_SCRIPTS = $(FLOW_DIR)/top_eco.tcl $(FLOW_DIR)/top_pdn_vias.tcl \
+  $(PROJECT_DIR)/constraints/rufiji_dpa.func.sdc
+TOP_APPLY_SCRIPTS = $(FLOW_DIR)/top_eco_apply.tcl $(FLOW_DIR)/top_eco_wires.tcl $(FLOW_DIR)/top_pdn_vias.tcl \
+  $(FLOW_DIR)/top_check_placement.tcl
+.PHONY: flow-top-hold flow-top-eco
+flow-top-hold: $(TOP_HOLD_RESULTS)/6_final.spef
 flow-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_ECO_BASE)/6_final.odb $(TOP_ECO_BASE)/6_final.spef $(FLOW_DIR)/top_eco.tcl \
-    $(FLOW_DIR)/tile_eco_apply.tcl $(FLOW_DIR)/top_check_placement.tcl $(PROJECT_DIR)/constraints/rufiji_dpa.func.sdc
-	$(TOP_ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	if [ "$(TOP_ECO_MODE)" = swaps ]; then \
-	  $(TOP_ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tile_eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply; fi
+$(TOP_HOLD_RESULTS)/5_1_grt.odb: $(TOP_ECO_BASE)/6_final.odb $(TOP_ECO_BASE)/6_final.spef $(TOP_ECO_SCRIPTS)
+	$(TOP_HOLD_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+
+$(TOP_HOLD_RESULTS)/5_2_route_scratch.odb: $(TOP_HOLD_RESULTS)/5_1_grt.odb $(FLOW_DIR)/top_eco_route.tcl \
+    $(FLOW_DIR)/top_eco_wires.tcl
+	$(TOP_HOLD_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top_eco_route.tcl TOP_ECO_ROUTE_STEP=def \
+	  RUN_LOG_NAME_STEM=6_0_eco_route_def
+	$(TOP_HOLD_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top_eco_route.tcl TOP_ECO_ROUTE_STEP=route \
+	  RUN_LOG_NAME_STEM=6_0_eco_route
+
+$(TOP_HOLD_RESULTS)/6_final.spef: $(TOP_HOLD_RESULTS)/5_2_route_scratch.odb $(TOP_APPLY_SCRIPTS)
+	$(TOP_HOLD_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top_eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply
+	$(ORFS) FLOW_VARIANT=hold do-6_report
+	cp $(TOP_HOLD_RESULTS)/6_1_fill.sdc $(TOP_HOLD_RESULTS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=$(FLOW_DIR)/report_stage.tcl REPORT_STAGE=6_final \
+	  RUN_LOG_NAME_STEM=report_6_final
+
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_HOLD_RESULTS)/6_final.spef $(TOP_ECO_SCRIPTS) $(TOP_APPLY_SCRIPTS)
+	$(TOP_SWAPS_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(TOP_SWAPS_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top_eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply
 
 $(TOP_ECO_RESULTS)/6_final.gds: $(TOP_ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_report

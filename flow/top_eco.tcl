@@ -1,25 +1,28 @@
 # TOP ECO ON THE ROUTED DATABASE
-# Starts from the routed top of the base variant and writes the variant eco beside it. The repairs
-# read the extracted parasitics of the routed top (base/6_final.spef): with global-route
-# parasitics setup was 58.8 ps better than with extraction on top-route-9, and hold missed at
-# other endpoints. A swap between the L, R and SL flavours of a cell keeps its footprint and pins,
-# so its nets keep their wires.
-# TOP_ECO_MODE=swaps (the flow's mode) makes only such swaps: the leaves of the late port
-# registers, then setup repair by swaps. It writes them to eco_swaps.txt, one Tcl list of cell and
-# master a line, and flow/tile_eco_apply.tcl makes them on a fresh copy of the routed top.
+# Starts from a routed top (the variant named by TOP_ECO_SOURCE, base if unset) and writes its
+# variant beside it. The repairs read the extracted parasitics of the routed top (6_final.spef):
+# with global-route parasitics setup was 58.8 ps better than with extraction on top-route-9, and
+# hold missed at other endpoints. A swap between the L, R and SL flavours of a cell keeps its
+# footprint and pins, so its nets keep their wires.
+# TOP_ECO_MODE=swaps makes only such swaps: the leaves of the late port registers, then setup
+# repair by swaps. It writes them to eco_swaps.txt, one Tcl list of cell and master a line, and
+# flow/top_eco_apply.tcl makes them on a fresh copy of the routed top.
 # TOP_ECO_MODE=route goes on with design rules, hold with the kit's hold buffers, legalization of
-# the new and resized cells and detailed routing of the nets whose pins changed. The router's
-# incremental mode stops on this database with DRT-1231, also with no change made (top-eco-2 to
-# top-eco-4 in runs/runs.rst), so this mode is not part of the flow. TOP_ECO_STOP=repair ends a
-# route run after the repairs, =global_route after global routing, each without writing the
-# final database.
+# the new and resized cells and global routing of the nets whose pins changed. It writes the
+# database with those nets unwired (5_1_grt.odb), their names (eco_nets.txt) and the swaps held
+# back for routing (eco_swaps.txt). flow/top_eco_route.tcl routes those nets alone and
+# flow/top_eco_apply.tcl copies their wires into the database. The router's own incremental mode
+# reroutes the whole top here and stops with DRT-1231, also with no change made (top-eco-2 to
+# top-eco-4 in runs/runs.rst). TOP_ECO_STOP=repair ends a route run after the repairs.
 source $::env(SCRIPTS_DIR)/load.tcl
-set base [file join [file dirname $::env(RESULTS_DIR)] base]
+set source_variant [expr {[info exists ::env(TOP_ECO_SOURCE)] ? $::env(TOP_ECO_SOURCE) : "base"}]
+set base [file join [file dirname $::env(RESULTS_DIR)] $source_variant]
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $base/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
 set db [ord::get_db]
+source $::env(FLOW_DIR)/top_pdn_vias.tcl
 set eco_stop [expr {[info exists ::env(TOP_ECO_STOP)] ? $::env(TOP_ECO_STOP) : "route"}]
 set eco_mode [expr {[info exists ::env(TOP_ECO_MODE)] ? $::env(TOP_ECO_MODE) : "swaps"}]
 
@@ -353,33 +356,21 @@ foreach name [dict keys $touched] {
 }
 puts "ECO flavour swaps [expr {[llength $swaps] / 2}]; cells new, moved or resized $changed_cells; nets to route again [dict size $touched], wires removed $unwired"
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-if {$eco_stop eq "global_route"} {
-  write_db $::env(RESULTS_DIR)/5_1_grt.odb
-  exit
-}
 
-# DETAILED ROUTING
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1]
-foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-  if {[info exists ::env($var)] && $::env($var) ne ""} {
-    lappend route_args $flag $::env($var)
+# OUTPUT
+# The database with the changed nets unwired and their guides, the names of those nets, and the
+# swaps held back for routing, which flow/top_eco_apply.tcl makes on the routed database.
+write_db $::env(RESULTS_DIR)/5_1_grt.odb
+set output [open $::env(RESULTS_DIR)/eco_nets.txt w]
+foreach name [lsort [dict keys $touched]] {
+  if {[$block findNet $name] ne "NULL"} {
+    puts $output [list $name]
   }
 }
-log_cmd detailed_route {*}$route_args
-check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_eco.log
-
-# FLAVOUR SWAPS ON THE ROUTED DATABASE
+close $output
+set output [open $::env(RESULTS_DIR)/eco_swaps.txt w]
 foreach {inst master} $swaps {
-  if {![$inst swapMaster [$db findMaster $master]]} {
-    error "ECO swap of [$inst getName] to $master failed"
-  }
+  puts $output [list [$inst getName] $master]
 }
-puts "ECO flavour swaps made [expr {[llength $swaps] / 2}] after routing"
-write_db $::env(RESULTS_DIR)/5_2_route.odb
-
-# FILL
-log_cmd filler_placement $::env(FILL_CELLS)
-global_connect
-log_cmd check_placement -verbose
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $base/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+close $output
+puts "ECO route input written: [dict size $touched] nets, [expr {[llength $swaps] / 2}] swaps held back"

@@ -1,0 +1,89 @@
+# DETAILED ROUTING OF THE ECO NETS
+# Route mode of the top ECO (flow/top_eco.tcl): routes the nets named in eco_nets.txt, and only
+# those, on the database that the repairs left (5_1_grt.odb). Every other net keeps its wire as
+# special wires of the same shapes and becomes a special net, which the router neither reroutes
+# nor reaches through for pin access; the router's own incremental mode reroutes the whole top
+# (50 min a pass on fourteen threads, top-eco-2 to top-eco-4 in runs/runs.rst) and stops with
+# DRT-1231 on pins of nets that were not changed. The result is a scratch database
+# (5_2_route_scratch.odb), from which flow/top_eco_apply.tcl copies the wires of the routed nets
+# (eco_routed.txt).
+# The scratch session reads the design from DEF (5_1_grt.def, which TOP_ECO_ROUTE_STEP=def writes
+# in a session of its own): read from the database, the router stopped with a segmentation fault
+# in odb::dbITerm::setAccessPoint when it wrote its result back, after eight passes (top-eco-7 in
+# runs/runs.rst), since the database keeps the access points of the masters that the repairs
+# replaced.
+if {[info exists ::env(TOP_ECO_ROUTE_STEP)] && $::env(TOP_ECO_ROUTE_STEP) eq "def"} {
+  read_db $::env(RESULTS_DIR)/5_1_grt.odb
+  write_def $::env(RESULTS_DIR)/5_1_grt.def
+  exit
+}
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/5_1_grt.def
+source $::env(FLOW_DIR)/top_eco_wires.tcl
+set block [ord::get_db_block]
+
+set input [open $::env(RESULTS_DIR)/eco_nets.txt]
+set eco_nets [dict create]
+foreach line [split [read $input] "\n"] {
+  if {$line ne ""} {
+    dict set eco_nets [lindex $line 0] 1
+  }
+}
+close $input
+
+# Nets of more than one pin that have no wire are routed too: 149 such nets outside the list lost
+# their wires in the repairs' session on top-eco-7 (among them accept and rs_data[170], whose
+# drivers' flavour swaps were held back), where the cause was not traced.
+set held 0
+set shapes 0
+set added 0
+set routed_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $eco_nets $name]} {
+    if {[$net getWire] ne "NULL"} {
+      error "ECO net $name still has its wire"
+    }
+    lappend routed_nets $name
+    continue
+  }
+  if {[$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    lappend routed_nets $name
+    incr added
+    continue
+  }
+  incr shapes [eco_wire_to_special $net]
+  $net clearGuides
+  incr held
+}
+set routed [expr {[llength $routed_nets] - $added}]
+if {$routed != [dict size $eco_nets]} {
+  error "ECO nets to route: [dict size $eco_nets] named, $routed found"
+}
+set output [open $::env(RESULTS_DIR)/eco_routed.txt w]
+foreach name $routed_nets {
+  puts $output [list $name]
+}
+close $output
+puts "ECO nets held as special wires $held ($shapes shapes), nets to route $routed named and $added without a wire"
+
+# The guides kept in the database come from the base's global routing, and the incremental global
+# routing of the repairs does not write them, so the nets to route get theirs here; the global
+# router routes no special net, and reads the held wires as obstructions.
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
+  -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1]
+foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[info exists ::env($var)] && $::env($var) ne ""} {
+    lappend route_args $flag $::env($var)
+  }
+}
+detailed_route {*}$route_args
+write_db $::env(RESULTS_DIR)/5_2_route_scratch.odb

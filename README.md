@@ -15,17 +15,21 @@ that sees a mismatch replays its unverified beats from its own buffers.
 is closed by a threshold-voltage ECO on the routed database (`make -f flow/flow.mk
 DESIGN=dpa_tile flow-eco`), and its full sign-off run passes every check but routing, whose 54
 markers stand in `signoff/pending` (tile-eco-2, rebuilt from the checkout with every figure of
-tile-eco-1). The top is routed to GDS (top-route-9), and an ECO on its routed database
-(top-eco-6, `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco`) swaps 73 cells between
-flavours of the same footprint, which keeps every wire: setup is met (+6.7 ps at SS) and the port-register skew is
-within its limit (42.8 ps against 44.45 ps). Its sign-off ran in parts: hold misses by -59.3 to
--92.0 ps over 3 to 96 endpoints, 29 pins exceed the slew limit, 225 rule markers and 32 shorts
-stay in the south strip (12 shorts in LVS), the DRC deck finds 72,041 V6 spacing markers in the
-power grid's stacks from M2 to M7 besides 21 signal markers, and the static drop is within its
-limit (1.29% and 1.33% against 1.6%). Gate-level simulation, the function checks and the scan shift through all
-20 chains pass. The hold and slew fixes need new cells and wires, and the router's incremental
-mode stops on the routed top with DRT-1231, also with no change made (top-eco-2 to top-eco-4 in
-runs/runs.rst). Every miss stands in `signoff/pending`. Since top-route-7 the top moves the one
+tile-eco-1). The top is routed to GDS (top-route-9). An ECO on its routed database
+(top-eco-7, `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco`) runs in two steps. The first
+adds hold buffers and slew fixes, and routes the 488 changed nets alone, with every other wire
+held as special wires. The second makes flavour swaps on the extracted result. In its sign-off
+(main part and DRC only):
+- setup is met (+0.3 ps) and slew is met at every pin;
+- hold is met at SS and misses by 7.6 ps at TT (2 endpoints) and 24.8 ps at FF (33 and 34);
+- the port-register skew rose to 62.4 ps against 44.45 ps (42.8 ps on top-eco-6);
+- routing has 472 rule markers and 59 shorts in the south strip;
+- the DRC deck finds 159 signal markers; the 72,041 V6 markers of the power grid are gone, since
+  the ECO gives the grid's V6 arrays the deck's cut spacing (`flow/top_pdn_vias.tcl`).
+
+Gate-level simulation, LVS, the scan shift and the own checks last ran on top-eco-6, which passed
+gate-level simulation, the function checks and the scan shift through all 20 chains, and gave 12
+shorts in LVS and a static drop of 1.29% and 1.33% against 1.6%. Every miss stands in `signoff/pending`. Since top-route-7 the top moves the one
 register-tree leaf that the builder hung 168 um from its driver, routes globally with the
 router's resistance-aware layer assignment, which took the broadcast into the northern notches
 off M2 and M3, and repairs design rules, setup and hold at global routing with bounds.
@@ -69,11 +73,11 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Tile gate-level simulation | pass | pass | tile-route-3 sign-off |
 | Top setup slack at SS, placed | >= -45 ps | +0.9 ps after repair | top-route-4 |
 | Top setup slack at SS, after the tree | >= 0 | -7.6 ps after bounded repair on the pipelined RTL (-164.5 ps on the frozen RTL), open | top-route-4 (top-route-3) |
-| Top setup slack at SS, signed off | >= 0 | +6.7 ps after 73 flavour swaps on the routed database (-61.8 ps over 41 endpoints on top-route-9) | top-eco-6 sign-off |
-| Top port-register skew | 5% of the period (44.45 ps) | 42.8 ps after four register-tree leaves took their SL flavour (50.7 ps on top-route-9) | top-eco-6 sign-off |
-| Top hold, both modes, every corner | >= 0 | func -59.3 to -76.2 ps over 3 to 88 endpoints, shift -68.1 to -92.0 ps over 11 to 96 endpoints from the scan input ports, open | top-eco-6 sign-off |
-| Top routing | no markers | global route without overflow; 225 rule markers and 32 shorts after four passes of detailed routing, all but two in the south strip, no open net; LVS finds 12 of the shorts, open | top-eco-6 sign-off |
-| Top DRC deck | no markers | 72,041 V6 spacing markers in the power grid's stacks from M2 to M7 and 21 signal markers in the south strip, on 235 of 1,173 windows, open | top-eco-6 sign-off |
+| Top setup slack at SS, signed off | >= 0 | +0.3 ps after hold buffers and 36 flavour swaps on the extracted ECO (-61.8 ps on top-route-9) | top-eco-7 sign-off |
+| Top port-register skew | 5% of the period (44.45 ps) | 62.4 ps at SS, u_quantizer/converting (42.8 ps on top-eco-6), open | top-eco-7 sign-off |
+| Top hold, both modes, every corner | >= 0 | met at SS; -7.6 ps at TT (2 endpoints), -24.8 ps at FF (33 func, 34 shift), open | top-eco-7 sign-off |
+| Top routing | no markers | 472 rule markers and 59 shorts, nearly all in the south strip; the router left 57 markers on the 488 nets routed by the ECO; LVS found 12 shorts on top-eco-6, open | top-eco-7 sign-off |
+| Top DRC deck | no markers | 159 signal markers in the south strip, no V6 marker (72,041 on top-eco-6), open | top-eco-7 sign-off |
 | Flat timing of the array | >= 0 | setup -30.7 ps (func, SS, 40 endpoints), hold -59.3 ps (func, FF, 975 endpoints) and -57.3 ps (shift, FF), shift setup met; every driver with a load has parasitics, open | `make own-flat`, top-eco-6 with tile-eco-2 |
 | Top static IR drop at the power-virus load | <= 1.6% | VDD 1.29%, VSS 1.33% | top-eco-6 sign-off |
 | Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | VDD 1.87%, VSS 1.94% | `make own-ir`, top-eco-6 |
@@ -154,7 +158,8 @@ Verilator, Icarus Verilog, Python 3 and, for `make model` only, rumur (Debian pa
 | `make tile-gds`, `make top-gds` | a level to GDS (the top builds the tile and its views first) |
 | `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make -f flow/flow.mk DESIGN=dpa_tile flow-eco` | the tile's timing ECO on its routed database (part of `make tile-gds`) |
-| `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco` | the top's ECO on its routed database (`flow/top_eco.tcl`, part of `make top-gds`): flavour swaps of the late port registers' clock leaves and of the setup paths, made on a fresh copy by `flow/tile_eco_apply.tcl`, kept as the variant `eco` |
+| `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-hold` | the first step of the top's ECO on its routed database (`flow/top_eco.tcl` in route mode, part of `make top-gds`): design rules, hold buffers and the late port registers' clock leaves; the changed nets are routed alone with every other wire held as special wires (`flow/top_eco_route.tcl`) and copied into a fresh copy (`flow/top_eco_apply.tcl`), kept as the variant `hold` |
+| `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco` | the second step (part of `make top-gds`): flavour swaps of the setup paths on the extracted variant `hold`, made on a fresh copy by `flow/top_eco_apply.tcl`, kept as the variant `eco`; both steps give the grid's V6 arrays the deck's cut spacing (`flow/top_pdn_vias.tcl`) |
 | `make equiv-sequencer` | the proof that the sequencer after freeze equals the frozen one with the drain test's hold term (`equiv-sequencer-bad` must fail) |
 | `make own-checks`, `make scan-shift` | the project's own checks on the routed levels |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each and the own checks; it fails unless every step passes |
