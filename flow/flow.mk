@@ -230,6 +230,8 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 TOP_ECO_THREADS ?= 12
 TOP_ECO_ROUTE_PASSES ?= 8
 TOP_ECO_PORT_HOLD_CELLS ?= 4
+# Hold margin of the repair on global-route parasitics, in ps (flow/top_eco.tcl)
+TOP_ECO_HOLD_MARGIN ?= 20
 # Register-tree leaves that take their SL flavour, named from a sign-off's port-skew report on the
 # routed top. top-route-9's four (clkbuf_leaf_53, 62, 68 and 69, ahead of the quantizer's late
 # port registers) do not carry over: on top-route-10's tree clkbuf_leaf_69_clk_regs clocks notch
@@ -239,7 +241,8 @@ TOP_ECO_BASE = $(PROJECT_DIR)/build/flow/rufiji_dpa/results/asap7/rufiji_dpa/bas
 TOP_HOLD_RESULTS = $(PROJECT_DIR)/build/flow/rufiji_dpa/results/asap7/rufiji_dpa/hold
 TOP_ECO_RESULTS = $(PROJECT_DIR)/build/flow/rufiji_dpa/results/asap7/rufiji_dpa/eco
 TOP_ECO_ORFS = $(ORFS) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) \
-  TOP_ECO_PORT_HOLD_CELLS=$(TOP_ECO_PORT_HOLD_CELLS) TOP_ECO_FAST_LEAVES="$(TOP_ECO_FAST_LEAVES)"
+  TOP_ECO_PORT_HOLD_CELLS=$(TOP_ECO_PORT_HOLD_CELLS) TOP_ECO_FAST_LEAVES="$(TOP_ECO_FAST_LEAVES)" \
+  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
 TOP_HOLD_ORFS = $(TOP_ECO_ORFS) FLOW_VARIANT=hold TOP_ECO_MODE=route TOP_ECO_SOURCE=base
 TOP_SWAPS_ORFS = $(TOP_ECO_ORFS) FLOW_VARIANT=eco TOP_ECO_MODE=swaps TOP_ECO_SOURCE=hold
 TOP_ECO_SCRIPTS = $(FLOW_DIR)/top_eco.tcl $(FLOW_DIR)/eco_swaps.tcl $(FLOW_DIR)/top_pdn_vias.tcl \

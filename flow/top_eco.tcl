@@ -134,8 +134,10 @@ proc eco_buffer_before {iterm master_name x y prefix} {
 }
 
 # DESIGN RULES
+# The repair runs on global-route parasitics, and extraction of top-eco-8 put five pins up to 18%
+# over the slew limit that they met here; the repair keeps 20% below the limit.
 if {$eco_mode eq "route"} {
-  log_cmd repair_design -verbose
+  log_cmd repair_design -slew_margin 20 -verbose
   report_eco_timing design
 }
 
@@ -171,8 +173,11 @@ if {$eco_mode eq "swaps"} {
 # HOLD
 # The kit's hold buffers (HB*), which the platform's dont-use list bars with every *xp* cell, give
 # more delay for their area than BUFx2 at the fast corner.
+# The margin (TOP_ECO_HOLD_MARGIN, ps) covers what routing and extraction take from hold after a
+# repair on global-route parasitics: top-eco-8 met hold by 5.3 ps on them with a 5 ps margin, and
+# its extracted result missed by 8.0 ps at one endpoint in notch 7.
 unset_dont_use [get_lib_cells */HB*]
-log_cmd repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
+log_cmd repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 30 -verbose
 report_eco_timing hold
 
 
@@ -192,7 +197,8 @@ proc eco_hold_chain {pin_name master_name limit} {
   set iterm [$inst findITerm [get_property $pin lib_pin_name]]
   set box [$inst getBBox]
   set added 0
-  while {$added < $limit && [get_property $pin slack_min] < 5 && [get_property $pin slack_max] > 100} {
+  while {$added < $limit && [get_property $pin slack_min] < $::env(TOP_ECO_HOLD_MARGIN) \
+      && [get_property $pin slack_max] > 100} {
     eco_buffer_before $iterm $master_name [$box xMin] [$box yMin] eco_hold
     incr added
   }

@@ -352,7 +352,7 @@ module dpa_tile
   end
 
   // CHECKS
-  // The checks start at the first reset, so that a random power-up state before it is not judged.
+  // The checks start after a reset, so that a random power-up state before it is not judged.
   logic checks_armed = 1'b0;
 
   always_ff @(posedge tile_clk) begin
@@ -361,10 +361,29 @@ module dpa_tile
     end
   end
 
-  assert property (@(posedge tile_clk) disable iff (control_rst || !checks_armed) done_valid == {LANES{done_valid[0]}})
+`ifndef SYNTHESIS
+  // The checks wait for a reset of three edges, the shortest the top gives, because random
+  // power-up values in control_rst and the register before it can fill two. The block is kept
+  // out of synthesis so that the tile's netlist stays as frozen.
+  logic [1:0] reset_edges = 2'd0;
+  logic       long_reset  = 1'b0;
+
+  always_ff @(posedge tile_clk) begin
+    if (!control_rst) begin
+      reset_edges <= 2'd0;
+    end else if (reset_edges != 2'd3) begin
+      reset_edges <= reset_edges + 2'd1;
+    end
+    if (control_rst && reset_edges == 2'd2) begin
+      long_reset <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge tile_clk) disable iff (control_rst || !checks_armed || !long_reset) done_valid == {LANES{done_valid[0]}})
     else $error("lanes out of step");
 
-  assert property (@(posedge tile_clk) disable iff (control_rst || !checks_armed) !(bc_valid && rpl_req && $past(rpl_req)))
+  assert property (@(posedge tile_clk) disable iff (control_rst || !checks_armed || !long_reset) !(bc_valid && rpl_req && $past(rpl_req)))
     else $error("beat presented more than one edge after rpl_req rose");
+`endif
 
 endmodule

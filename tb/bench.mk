@@ -47,3 +47,32 @@ bench: $(BENCH_DIR)/obj/bench
 	  grep '^FIGURE ' $$log || true; \
 	done; \
 	exit $$failed
+
+# TILE CHECKS
+# The tile's unit bench on its own RTL. tile-checks runs its job test and must pass with the tile's
+# assertions silent; tile-checks-bad forces the lanes' done flags out of step for one cycle after
+# reset (+skew_lane_cycle), and the lanes-in-step assertion must stop the run.
+TILE_BENCH_DIR := build/tile_bench
+TILE_BENCH_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/dpa_tile.json'))['files']))")
+
+$(TILE_BENCH_DIR)/obj/bench: $(wildcard rtl/*.sv) designs/dpa_tile.json tb/dpa_reference_pkg.sv tb/unit/dpa_tile_tb.sv tb/unit/ICGx2_ASAP7_75t_R.sv
+	mkdir -p $(TILE_BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(BENCH_THREADS) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --top-module dpa_tile_tb --Mdir $(TILE_BENCH_DIR)/obj -o bench \
+	  $(TILE_BENCH_RTL) tb/dpa_reference_pkg.sv tb/unit/ICGx2_ASAP7_75t_R.sv tb/unit/dpa_tile_tb.sv > $(TILE_BENCH_DIR)/build.log 2>&1 \
+	  || { grep -m 5 '%Error' $(TILE_BENCH_DIR)/build.log; exit 1; }
+
+.PHONY: tile-checks tile-checks-bad
+tile-checks: $(TILE_BENCH_DIR)/obj/bench
+	$(TILE_BENCH_DIR)/obj/bench +verilator+seed+1 +test=run > $(TILE_BENCH_DIR)/run.log 2>&1 || true
+	@if grep -q '%Error' $(TILE_BENCH_DIR)/run.log; then grep -m 3 '%Error' $(TILE_BENCH_DIR)/run.log; exit 1; fi
+	@verdict=$$(grep -v -e '^- ' -e '^ *$$' $(TILE_BENCH_DIR)/run.log | tail -n 1); \
+	if [ "$$verdict" != "BENCH PASS" ]; then echo "tile unit bench: $$verdict"; exit 1; fi
+	@grep 'results checked' $(TILE_BENCH_DIR)/run.log; echo "tile unit bench passed with its assertions silent"
+
+tile-checks-bad: $(TILE_BENCH_DIR)/obj/bench
+	$(TILE_BENCH_DIR)/obj/bench +verilator+seed+1 +test=run +skew_lane_cycle=40 > $(TILE_BENCH_DIR)/bad.log 2>&1 || true
+	@if grep -q '^BENCH PASS' $(TILE_BENCH_DIR)/bad.log; then echo "lanes forced out of step passed"; exit 1; fi
+	@grep -m 1 'lanes out of step' $(TILE_BENCH_DIR)/bad.log
+	@echo "the lanes-in-step assertion stopped the forced skew, as it should"

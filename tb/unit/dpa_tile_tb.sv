@@ -779,6 +779,20 @@ module dpa_tile_tb;
     $finish;
   end
 
+  // BAD CASE
+  // +skew_lane_cycle=N forces the lanes' done flags out of step for one cycle at cycle N, which the
+  // tile's lanes-in-step assertion must stop (make tile-checks-bad).
+  initial begin
+    int skew_cycle;
+    if ($value$plusargs("skew_lane_cycle=%d", skew_cycle)) begin
+      wait (cycle == skew_cycle);
+      @(negedge clk);
+      force dut.done_valid = 3'b010;
+      @(negedge clk);
+      release dut.done_valid;
+    end
+  end
+
   // WATCHDOG
   initial begin
     #(period_ns * 2000000);

@@ -43,7 +43,11 @@ is written without the drain test, which cannot act in the states that issue, an
 test reads the sequencer's hold register in place of the gathered `rpl_any` (review row I-5).
 `make equiv-sequencer` proves the sequencer equal to the frozen file with that one term
 replaced. The quantizer reads each quarter block into a register one cycle ahead of its
-conversion (review row I-6). The tile's RTL is unchanged since freeze. At freeze the tile
+conversion (review row I-6). The tile's logic is unchanged since freeze. Its one later change moves the
+arming of its two assertions into a block for simulation only (`ifndef SYNTHESIS`), where they
+wait for a reset of three edges rather than any one edge of control_rst, since a random
+power-up value armed them in the gate-level simulation of top-eco-8; Yosys writes the same
+tile netlist, byte for byte, with and without the change. At freeze the tile
 synthesizes to 5,243.5 um2 of cells, scan flops included, and `flow/tile_outline.tcl` sizes
 its outline so that the placed cells fill 58% of the L: the tile is **105.84 x 105.84 um**, the L
 8,973.1 um2 of the die (8,796.7 um2 of the core), with a notch of 0.4 W x 0.5 H at the
@@ -109,6 +113,7 @@ seen failing on its bad case in `tests/cases` (`make own-bad`, in CI).
 | Flat timing, both netlists and parasitics, both modes, slow and fast | `make own-flat` | `make own-flat-bad` |
 | Scan shift through every chain of the assembled netlists | `make scan-shift` | `make scan-shift-bad` |
 | Four-state reset check (Icarus) | `make fourstate` | `make fourstate-bad` |
+| The tile's unit bench with its assertions (lanes in step, replay beats), in CI | `make tile-checks` | `make tile-checks-bad` |
 | Floorplan and scan targets of the placed tile | `make -f flow/flow.mk ci-place` | `ci-floorplan-bad`, `ci-place-bad` |
 | Tile signal pins on their layer's routing tracks (`flow/tile_pin_tracks.tcl`, in the tile's pin placement) | `make -f flow/flow.mk flow-place` | `make -f flow/flow.mk tile-pin-tracks-bad` |
 
