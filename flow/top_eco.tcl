@@ -158,6 +158,33 @@ if {$eco_mode eq "swaps"} {
 log_cmd repair_timing -setup -setup_margin 5 -sequence vt_swap -skip_last_gasp -verbose
 report_eco_timing setup
 
+# CLOCK GATE ENABLES
+# Timing repair leaves the clock gates, which are sequential and barred from its use, in their
+# synthesized R flavour. A gate whose enable misses setup takes L and then SL, whose setup times
+# are about 14 and 23 ps shorter at SS (ICGx2), while the enable's slack gains and the design's
+# worst setup and hold slack lose nothing.
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -slack_max 0] {
+  set pin [get_property $path endpoint]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {![regexp {^(ICGx\w+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> family]} continue
+  set touch [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  foreach flavour {L SL} {
+    set before [list [$inst getMaster] [get_property $pin slack_max] [sta::worst_slack_cmd max] \
+      [sta::worst_slack_cmd min]]
+    $inst swapMaster [[ord::get_db] findMaster ${family}_ASAP7_75t_$flavour]
+    if {[get_property $pin slack_max] <= [lindex $before 1] || [sta::worst_slack_cmd max] < [lindex $before 2]
+        || [sta::worst_slack_cmd min] < min(0, [lindex $before 3])} {
+      $inst swapMaster [lindex $before 0]
+      break
+    }
+  }
+  $inst setDoNotTouch $touch
+  puts [format "ECO clock gate %s %s, enable setup %.1f ps" [$inst getName] [[$inst getMaster] getName] \
+    [get_property $pin slack_max]]
+}
+report_eco_timing gates
+
 # SWAP LIST
 # Every change so far must be a swap between flavours of one cell.
 if {$eco_mode eq "swaps"} {
