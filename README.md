@@ -14,23 +14,19 @@ that sees a mismatch replays its unverified beats from its own buffers.
 **The tile is signed off; the top is not.** The RTL is frozen. The tile is routed to GDS with
 its M4 and M5 tracks on its pins' centres, its setup is closed by a threshold-voltage ECO on the
 routed database (`make -f flow/flow.mk DESIGN=dpa_tile flow-eco`), and its full sign-off run
-ends in SIGNOFF PASS (tile-eco-3, rebuilt from the checkout). The top is built again from the checkout on the signed-off tile and routed to GDS
-(top-route-10); its power grid's M2-to-M7 stacks take a 78 nm cut pitch (`flow/top_pdn.tcl`),
-which meets the deck's V6 spacing at the grid's generation. An ECO on its routed database
-(top-eco-8, `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco`) runs in two steps. The first
-adds hold buffers and slew fixes, and routes the changed nets alone, with every other wire held
-as special wires. The second makes flavour swaps on the extracted result. In its sign-off:
-- the port-register skew is met (38.1 ps against 44.45 ps);
-- setup misses by 11.6 ps at one endpoint, hold by 8.0 ps (SS) to 4.0 ps (FF) at one endpoint,
-  and five pins exceed the slew limit by up to 59 ps;
-- routing has 916 rule markers and 362 shorts, nearly all in the quantizer's part of the south
-  strip; detailed routing of top-route-10 left 934 markers where top-route-9 left 312, and why
-  was not traced; LVS finds 15 shorts;
-- gate-level simulation of the routed netlist fails with two of its four power-up seeds, on the
-  tile's lanes-in-step assertion in `u_tile_4` at 1,000 ps, where the synthesized netlist passes;
-- the DRC deck finds 135 signal markers and no V6 marker;
-- the static drop is 1.29% (VDD) and 1.33% (VSS) against 1.6%, and the scan shift passes
-  through all 20 chains.
+ends in SIGNOFF PASS (tile-eco-3). The top is routed to GDS on the signed-off tile in ten passes
+of detailed routing (top-route-11). An ECO on its routed database (top-eco-9,
+`make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco`) runs in two steps. The first repairs slew
+and hold with margins, gives a late clock-gate enable a faster flavour, and routes the changed
+nets alone, with every other wire held as special wires. The second makes flavour swaps on the
+extracted result. In its sign-off:
+- setup (+1.4 ps at SS), hold (+13.7 ps at FF) and the port-register skew (37.2 ps against
+  44.45 ps) are met in both modes at every corner;
+- gate-level simulation of the routed netlist passes every test with all four power-up seeds;
+- two pins exceed the slew limit at SS, by up to 22.5 ps;
+- routing has 956 rule markers (519 of them corner spacing) and 133 shorts, nearly all in the
+  quantizer's part of the south strip, and LVS finds 20 shorts;
+- the static drop is 1.29% (VDD) and 1.33% (VSS) against 1.6%.
 
 Every miss stands in `signoff/pending`. The figures below name what was measured.
 
