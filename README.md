@@ -70,24 +70,24 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Tile static IR drop at the power-virus load | <= 0.8% | VDD 0.20%, VSS 0.25% at 16.2 mW | tile-eco-3 sign-off |
 | Tile's own drop at its clock buffers and gates, 1.25 x | <= 0.7% | VDD 0.24%, VSS 0.32% | `make own-ir`, tile-eco-3 |
 | Tile gate-level simulation | pass | pass | tile-eco-3 sign-off |
-| Top gate-level simulation | pass | fails with two of four power-up seeds (the tile's lanes-in-step assertion in u_tile_4), open; passed on top-eco-6 | top-eco-8 sign-off |
+| Top gate-level simulation | pass | pass, nine tests with four power-up settings each (two seeds failed on top-eco-8, when the tile's checks armed on a power-up value) | top-eco-9 sign-off |
 | Top setup slack at SS, placed | >= -45 ps | +0.9 ps after repair | top-route-4 |
 | Top setup slack at SS, after the tree | >= 0 | -7.6 ps after bounded repair on the pipelined RTL (-164.5 ps on the frozen RTL), open | top-route-4 (top-route-3) |
-| Top setup slack at SS, signed off | >= 0 | -11.6 ps at one endpoint (res_ready to the quantizer's read gate) after hold buffers and 9 flavour swaps on the extracted ECO (+0.3 ps on top-eco-7), open | top-eco-8 sign-off |
-| Top port-register skew | 5% of the period (44.45 ps) | 38.1 ps at SS, met (62.4 ps on top-eco-7) | top-eco-8 sign-off |
-| Top hold, both modes, every corner | >= 0 | one endpoint in notch 7: -8.0 ps at SS, -5.2 ps at TT, -4.0 ps at FF, open | top-eco-8 sign-off |
-| Top routing | no markers | 916 rule markers and 362 shorts, nearly all in the south strip (472 and 59 on top-eco-7); the router left 934 markers on top-route-10 and 12 on the ECO's 373 nets; LVS found 15 shorts, open | top-eco-8 sign-off |
+| Top setup slack at SS, signed off | >= 0 | +1.4 ps, met, with the quantizer's read gate as L and 33 flavour swaps on the extracted ECO (-11.6 ps on top-eco-8) | top-eco-9 sign-off |
+| Top port-register skew | 5% of the period (44.45 ps) | 37.2 ps at SS, met | top-eco-9 sign-off |
+| Top hold, both modes, every corner | >= 0 | +13.7 ps at FF, met, with a 20 ps margin in the ECO's hold repair (-8.0 ps at one endpoint on top-eco-8) | top-eco-9 sign-off |
+| Top routing | no markers | 956 rule markers, 519 of them corner spacing, and 133 shorts, nearly all in the south strip (916 and 362 on top-eco-8); the router left 68 markers on top-route-11 after ten passes and 165 on the ECO's 3,213 nets; LVS found 20 shorts, open | top-eco-9 sign-off |
 | Top DRC deck | no markers | 135 signal markers in the south strip, no V6 marker (159 on top-eco-7, 72,041 V6 on top-eco-6), open | top-eco-8 sign-off |
-| Flat timing of the array | >= 0 | setup -57.9 ps (func, SS, 32 endpoints), hold -11.2 ps (func, FF, 616 endpoints, worst inside a tile), shift met; every driver with a load has parasitics, open | `make own-flat`, top-eco-8 with tile-eco-3 |
-| Top static IR drop at the power-virus load | <= 1.6% | VDD 1.29%, VSS 1.33% | top-eco-8 sign-off |
-| Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | VDD 1.85%, VSS 1.98% | `make own-ir`, top-eco-8 with tile-eco-3 |
-| Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | VDD 1.85%, VSS 1.98%; the top's share 1.61% and 1.67% against its 1.3% budget, open | `make own-ir`, top-eco-8 with tile-eco-3 |
-| SLVT share of cells | <= 25% | tile 0.8%, top 2.4% (790 of 32,402), both routed | `make own-slvt`, tile-eco-3 and top-eco-8 |
+| Flat timing of the array | >= 0 | setup -41.1 ps (func, SS, 33 endpoints, worst the quantizer's read gate), hold met (+2.2 ps, func, FF; -11.2 ps on top-eco-8), shift met (hold +14.7 ps); every driver with a load has parasitics, open | `make own-flat`, top-eco-9 with tile-eco-3 |
+| Top static IR drop at the power-virus load | <= 1.6% | VDD 1.29%, VSS 1.33% | top-eco-9 sign-off |
+| Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | VDD 1.86%, VSS 1.98% | `make own-ir`, top-eco-9 with tile-eco-3 |
+| Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | VDD 1.86%, VSS 1.98%; the top's share 1.61% and 1.67% against its 1.3% budget, open (1.06% and 1.17% with M8 on a 6.25 um pitch, ir-trace-2) | `make own-ir`, top-eco-9 with tile-eco-3 |
+| SLVT share of cells | <= 25% | tile 0.8%, top 2.5% (829 of 33,771), both routed | `make own-slvt`, tile-eco-3 and top-eco-9 |
 | Tile utilization of the L, placed | 58% | 57.4% of the core's L | `make own-utilization`, tile-route-5 |
 | Scan chains | no chain over about 2,100 flops | tile 2 x 2,097; top 16 x 2,100 through the tiles, 3 x 1,802 to 1,803, reg_clk 80 | check_floorplan, top-place-3 |
-| Scan shift through every chain | pass | pass: tile ECO netlist, 2 chains; routed top netlist with the tile's ECO netlist, 20 chains | `make scan-shift`, tile-eco-1 and top-eco-8 |
+| Scan shift through every chain | pass | pass: tile ECO netlist, 2 chains; routed top netlist with the tile's ECO netlist, 20 chains | `make scan-shift`, tile-eco-1 and top-eco-9 |
 | Tile cells | about 24,000 | 36,570 placed, 43,358 routed | tile-route-3 (tile-route-5) |
-| Top cells | about 14,000 | 32,402 routed | top-eco-8 |
+| Top cells | about 14,000 | 33,771 routed | top-eco-9 |
 
 The tile and top are larger than planned. The residue checks (two 48-bit mod-3 trees and
 the mod-7 trees per lane), the Booth trees mapped without the library's full adders (which
