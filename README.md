@@ -79,7 +79,7 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Top port-register skew | 5% of the period (44.45 ps) | 37.2 ps at SS, met | top-eco-9 sign-off |
 | Top hold, both modes, every corner | >= 0 | +13.7 ps at FF, met, with a 20 ps margin in the ECO's hold repair (-8.0 ps at one endpoint on top-eco-8) | top-eco-9 sign-off |
 | Top routing | no markers | 956 rule markers, 519 of them corner spacing, and 133 shorts, nearly all in the south strip (916 and 362 on top-eco-8); the router left 68 markers on top-route-11 after ten passes and 165 on the ECO's 3,213 nets; LVS found 20 shorts, open | top-eco-9 sign-off |
-| Top DRC deck | no markers | 495 signal markers in the south strip (corner spacing on M2 and M3, M4 and M5 spacing), no V6 marker (135 on top-eco-8, before the ECO rerouted 3,033 nets), open | top-eco-9 sign-off |
+| Top DRC deck | no markers | 495 signal markers in the south strip (corner spacing on M2 and M3, M4 and M5 spacing), no V6 marker (135 on top-eco-8, whose ECO rerouted 373 nets against 3,033 here), open | top-eco-9 sign-off |
 | Flat timing of the array | >= 0 | setup -41.1 ps (func, SS, 33 endpoints, worst the quantizer's read gate), hold met (+2.2 ps, func, FF; -11.2 ps on top-eco-8), shift met (hold +14.7 ps); every driver with a load has parasitics, open | `make own-flat`, top-eco-9 with tile-eco-3 |
 | Top static IR drop at the power-virus load | <= 1.6% | VDD 1.29%, VSS 1.33% | top-eco-9 sign-off |
 | Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | VDD 1.86%, VSS 1.98% | `make own-ir`, top-eco-9 with tile-eco-3 |
