@@ -14,7 +14,7 @@ that sees a mismatch replays its unverified beats from its own buffers.
 **The tile is signed off; the top is not.** The RTL is frozen. The tile is routed to GDS with
 its M4 and M5 tracks on its pins' centres, its setup is closed by a threshold-voltage ECO on the
 routed database (`make -f flow/flow.mk DESIGN=dpa_tile flow-eco`), and its full sign-off run
-ends in SIGNOFF PASS (tile-eco-3). The top is routed to GDS on the signed-off tile in ten passes
+ends in SIGNOFF PASS (tile-eco-3, run again after its assertions changed). The top is routed to GDS on the signed-off tile in ten passes
 of detailed routing (top-route-11). An ECO on its routed database (top-eco-9,
 `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco`) runs in two steps. The first repairs slew
 and hold with margins, gives a late clock-gate enable a faster flavour, and routes the changed
