@@ -117,8 +117,8 @@ seen failing on its bad case in `tests/cases` (`make own-bad`, in CI).
 
 Two checks of the signoff command cannot serve the design, and their rows in `signoff/pending`
 start with `tool:`. Both take each tile as its bounding box, which covers the notch where the
-top keeps its own cells. The `macros` check counts 68,688 overlaps on the routed top
-(top-eco-8 with signoff 1.6d; 68,640 on top-route-9), all in the notches. The `placement` check's `legal` item fails check_placement's
+top keeps its own cells. The `macros` check counts 69,896 overlaps on the routed top
+(top-eco-9 with signoff 1.6d; 68,688 on top-eco-8), all in the notches. The `placement` check's `legal` item fails check_placement's
 padding test at all eight tiles, and it still fails with every padding set to 0 on a copy of
 that database. In their place stands `scripts/check_floorplan.tcl` on the top
 (`make -f flow/flow.mk DESIGN=rufiji_dpa flow-script FLOW_SCRIPT=scripts/check_floorplan.tcl
