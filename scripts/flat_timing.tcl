@@ -41,9 +41,39 @@ foreach instance $tiles {
 
 # CONSTRAINTS
 # The SDC's port budgets count from the mean clock arrival of the built tree, and its loads are set
-# ahead of that, before anything is timed.
+# ahead of that, before anything is timed. Their reference pins come from the top alone
+# (scripts/flat_reference.tcl), which stands in for the SDC's own choice.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+set sdc_file $::env(FLAT_SDC)
+set input [open $sdc_file]
+set sdc [read $input]
+close $input
+if {[string match *at_mean_arrival* $sdc]} {
+  if {![info exists ::env(FLAT_REFERENCE)] || ![file exists $::env(FLAT_REFERENCE)]} {
+    unreadable "the SDC's port budgets need FLAT_REFERENCE from scripts/flat_reference.tcl"
+  }
+  set input [open $::env(FLAT_REFERENCE)]
+  foreach line [split [string trim [read $input]] \n] {
+    lassign $line clock pin
+    set ::flat_reference($clock) $pin
+  }
+  close $input
+  proc ::flat_at_mean_arrival {clock} {
+    if {![info exists ::flat_reference($clock)] || ![llength [get_pins -quiet $::flat_reference($clock)]]} {
+      unreadable "no reference pin for $clock in $::env(FLAT_REFERENCE)"
+    }
+    return [list -clock $clock -reference_pin [get_pins $::flat_reference($clock)]]
+  }
+  set count [regsub -all -line {^source /opt/signoff/sdc\.tcl$} $sdc "" sdc]
+  if {$count != 1 || [regsub -all {\mat_mean_arrival\M} $sdc flat_at_mean_arrival sdc] == 0} {
+    unreadable "the SDC's port budgets were not found as scripts/flat_reference.tcl expects"
+  }
+  set sdc_file [file join [file dirname $::env(FLAT_REFERENCE)] flat_${mode}_$corner.sdc]
+  set output [open $sdc_file w]
+  puts -nonewline $output $sdc
+  close $output
+}
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # ANNOTATION

@@ -8,6 +8,7 @@ OWN_DIR ?= build/own
 OWN_TILE_RESULTS ?= build/flow/dpa_tile/results/asap7/dpa_tile/base
 OWN_TILE_FINAL ?= build/flow/dpa_tile/results/asap7/dpa_tile/eco
 OWN_TOP_RESULTS ?= build/flow/rufiji_dpa/results/asap7/rufiji_dpa/eco
+OWN_TILE_VIEWS ?= build/flow/dpa_tile/views
 OWN_TILE_SIGNOFF ?= build/signoff/dpa_tile
 OWN_TOP_SIGNOFF ?= build/signoff/rufiji_dpa
 OWN_OPENROAD = openroad -no_init -no_splash -threads 1 -exit
@@ -76,11 +77,18 @@ FLAT_SESSIONS = func-slow func-fast shift-slow shift-fast
 own-flat: $(addprefix own-flat-,$(FLAT_SESSIONS))
 
 own-flat-%:
+	@$(call own_run,flat_reference_$*,FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+	  FLAT_LIBS="$(call own_libs,$(if $(findstring slow,$*),SLOW,FAST))" \
+	  FLAT_TILE_LIB=$(OWN_TILE_VIEWS)/dpa_tile_$(word 2,$(subst -, ,$*)).lib \
+	  FLAT_TOP_V=$(OWN_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(OWN_TOP_RESULTS)/6_final.spef \
+	  FLAT_SDC=constraints/rufiji_dpa.$(word 1,$(subst -, ,$*)).sdc FLAT_REFERENCE=$(OWN_DIR)/flat_reference_$*.txt \
+	  $(OWN_STA) scripts/flat_reference.tcl)
 	@$(call own_run,flat_$*,FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
 	  FLAT_LIBS="$(call own_libs,$(if $(findstring slow,$*),SLOW,FAST))" \
 	  FLAT_TOP_V=$(OWN_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(OWN_TOP_RESULTS)/6_final.spef \
 	  FLAT_TILE_V=$(OWN_TILE_FINAL)/6_final.v FLAT_TILE_SPEF=$(OWN_TILE_FINAL)/6_final.spef \
-	  FLAT_SDC=constraints/rufiji_dpa.$(word 1,$(subst -, ,$*)).sdc $(OWN_STA) scripts/flat_timing.tcl)
+	  FLAT_SDC=constraints/rufiji_dpa.$(word 1,$(subst -, ,$*)).sdc FLAT_REFERENCE=$(OWN_DIR)/flat_reference_$*.txt \
+	  $(OWN_STA) scripts/flat_timing.tcl)
 
 # Two copies of a small tile whose SPEF leaves one net out, which timing alone would pass
 own-flat-bad:
