@@ -224,14 +224,16 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 # leaves of the late port registers; the changed nets are routed alone, with every other wire held
 # as special wires (flow/top_eco_route.tcl), and their wires are copied into a fresh copy of the
 # database (flow/top_eco_apply.tcl). Its setup swaps are timed on global-route parasitics.
-# The variant eco (TOP_ECO_MODE=swaps) from hold: setup repair by flavour swaps on hold's extracted
-# parasitics, which keep footprint and pins and so every wire. Both variants give the power grid's
-# V6 arrays the deck's cut spacing (flow/top_pdn_vias.tcl).
+# The variant eco (TOP_ECO_MODE=swaps) from hold: setup and slew repair by flavour swaps on
+# hold's extracted parasitics, which keep footprint and pins and so every wire. Every variant
+# gives the power grid's V6 arrays the deck's cut spacing (flow/top_pdn_vias.tcl) and M8 its
+# pairs midway (flow/top_pdn_m8.tcl).
 TOP_ECO_THREADS ?= 12
-TOP_ECO_ROUTE_PASSES ?= 8
+TOP_ECO_ROUTE_PASSES ?= 12
 TOP_ECO_PORT_HOLD_CELLS ?= 4
 # Hold margin of the repair on global-route parasitics, in ps (flow/top_eco.tcl)
 TOP_ECO_HOLD_MARGIN ?= 20
+TOP_ECO_SCAN_HOLD_MARGIN ?= 12
 # Register-tree leaves that take their SL flavour, named from a sign-off's port-skew report on the
 # routed top. top-route-9's four (clkbuf_leaf_53, 62, 68 and 69, ahead of the quantizer's late
 # port registers) do not carry over: on top-route-10's tree clkbuf_leaf_69_clk_regs clocks notch
@@ -242,13 +244,13 @@ TOP_HOLD_RESULTS = $(PROJECT_DIR)/build/flow/rufiji_dpa/results/asap7/rufiji_dpa
 TOP_ECO_RESULTS = $(PROJECT_DIR)/build/flow/rufiji_dpa/results/asap7/rufiji_dpa/eco
 TOP_ECO_ORFS = $(ORFS) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) \
   TOP_ECO_PORT_HOLD_CELLS=$(TOP_ECO_PORT_HOLD_CELLS) TOP_ECO_FAST_LEAVES="$(TOP_ECO_FAST_LEAVES)" \
-  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)
+  TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SCAN_HOLD_MARGIN=$(TOP_ECO_SCAN_HOLD_MARGIN)
 TOP_HOLD_ORFS = $(TOP_ECO_ORFS) FLOW_VARIANT=hold TOP_ECO_MODE=route TOP_ECO_SOURCE=base
 TOP_SWAPS_ORFS = $(TOP_ECO_ORFS) FLOW_VARIANT=eco TOP_ECO_MODE=swaps TOP_ECO_SOURCE=hold
 TOP_ECO_SCRIPTS = $(FLOW_DIR)/top_eco.tcl $(FLOW_DIR)/eco_swaps.tcl $(FLOW_DIR)/top_pdn_vias.tcl \
   $(PROJECT_DIR)/constraints/rufiji_dpa.func.sdc
 TOP_APPLY_SCRIPTS = $(FLOW_DIR)/top_eco_apply.tcl $(FLOW_DIR)/top_eco_wires.tcl $(FLOW_DIR)/eco_swaps.tcl \
-  $(FLOW_DIR)/top_pdn_vias.tcl $(FLOW_DIR)/top_check_placement.tcl
+  $(FLOW_DIR)/top_pdn_vias.tcl $(FLOW_DIR)/top_pdn_m8.tcl $(FLOW_DIR)/top_check_placement.tcl
 .PHONY: flow-top-hold flow-top-eco
 flow-top-hold: $(TOP_HOLD_RESULTS)/6_final.spef
 flow-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
@@ -256,19 +258,22 @@ flow-top-eco: $(TOP_ECO_RESULTS)/6_final.gds
 $(TOP_HOLD_RESULTS)/5_1_grt.odb: $(TOP_ECO_BASE)/6_final.odb $(TOP_ECO_BASE)/6_final.spef $(TOP_ECO_SCRIPTS)
 	$(TOP_HOLD_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 
-$(TOP_HOLD_RESULTS)/5_2_route_scratch.odb: $(TOP_HOLD_RESULTS)/5_1_grt.odb $(FLOW_DIR)/top_eco_route.tcl \
-    $(FLOW_DIR)/top_eco_wires.tcl
-	$(TOP_HOLD_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top_eco_route.tcl TOP_ECO_ROUTE_STEP=def \
+# Routing of a variant's unwired nets and its finish: $(1) results, $(2) command, $(3) variant
+define top_eco_route_rules
+$(1)/5_2_route_scratch.odb: $(1)/5_1_grt.odb $(FLOW_DIR)/top_eco_route.tcl $(FLOW_DIR)/top_eco_wires.tcl
+	$(2) run RUN_SCRIPT=$(FLOW_DIR)/top_eco_route.tcl TOP_ECO_ROUTE_STEP=def \
 	  RUN_LOG_NAME_STEM=6_0_eco_route_def
-	$(TOP_HOLD_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top_eco_route.tcl TOP_ECO_ROUTE_STEP=route \
+	$(2) run RUN_SCRIPT=$(FLOW_DIR)/top_eco_route.tcl TOP_ECO_ROUTE_STEP=route \
 	  RUN_LOG_NAME_STEM=6_0_eco_route
 
-$(TOP_HOLD_RESULTS)/6_final.spef: $(TOP_HOLD_RESULTS)/5_2_route_scratch.odb $(TOP_APPLY_SCRIPTS)
-	$(TOP_HOLD_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top_eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply
-	$(ORFS) FLOW_VARIANT=hold do-6_report
-	cp $(TOP_HOLD_RESULTS)/6_1_fill.sdc $(TOP_HOLD_RESULTS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=hold run RUN_SCRIPT=$(FLOW_DIR)/report_stage.tcl REPORT_STAGE=6_final \
+$(1)/6_final.spef: $(1)/5_2_route_scratch.odb $(TOP_APPLY_SCRIPTS)
+	$(2) run RUN_SCRIPT=$(FLOW_DIR)/top_eco_apply.tcl RUN_LOG_NAME_STEM=6_0_eco_apply
+	$(ORFS) FLOW_VARIANT=$(3) do-6_report
+	cp $(1)/6_1_fill.sdc $(1)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=$(3) run RUN_SCRIPT=$(FLOW_DIR)/report_stage.tcl REPORT_STAGE=6_final \
 	  RUN_LOG_NAME_STEM=report_6_final
+endef
+$(eval $(call top_eco_route_rules,$(TOP_HOLD_RESULTS),$(TOP_HOLD_ORFS),hold))
 
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_HOLD_RESULTS)/6_final.spef $(TOP_ECO_SCRIPTS) $(TOP_APPLY_SCRIPTS)
 	$(TOP_SWAPS_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/top_eco.tcl RUN_LOG_NAME_STEM=6_0_eco

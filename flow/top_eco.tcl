@@ -185,6 +185,55 @@ foreach path [find_timing_paths -path_delay max -group_path_count 100 -endpoint_
 }
 report_eco_timing gates
 
+# SLEW BY DRIVER FLAVOUR
+# Extraction put two pins of top-eco-9 up to 7% over the slew limit after the route mode's
+# repair. In the swaps mode the driver of a violating pin takes its SL flavour, which keeps its
+# pins and wires, while the pin's slew falls and the design's worst setup and hold slack lose
+# nothing. Hold buffers and flops keep their flavour.
+proc eco_slew_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name] && $name ni $pins} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+if {$eco_mode eq "swaps"} {
+  foreach name [eco_slew_pins] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      puts "ECO slew at $name, a port, left as it is"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "NULL" || [$driver isDoNotTouch]
+        || ![regexp {^(\w+)_ASAP7_75t_(L|R)$} [[$driver getMaster] getName] -> family]} {
+      puts "ECO slew at $name left as it is"
+      continue
+    }
+    set before [list [$driver getMaster] [get_property $pin slew_max] [sta::worst_slack_cmd max] \
+      [sta::worst_slack_cmd min]]
+    $driver swapMaster [$db findMaster ${family}_ASAP7_75t_SL]
+    if {[get_property $pin slew_max] >= [lindex $before 1] || [sta::worst_slack_cmd max] < min(0, [lindex $before 2])
+        || [sta::worst_slack_cmd min] < min(0, [lindex $before 3])} {
+      $driver swapMaster [lindex $before 0]
+    }
+    puts [format "ECO slew at %s: driver %s %s, slew %.1f ps" $name [$driver getName] \
+      [[$driver getMaster] getName] [get_property $pin slew_max]]
+  }
+  report_eco_timing slew
+}
+
 # SWAP LIST
 # Every change so far must be a swap between flavours of one cell.
 if {$eco_mode eq "swaps"} {
@@ -203,8 +252,28 @@ if {$eco_mode eq "swaps"} {
 # The margin (TOP_ECO_HOLD_MARGIN, ps) covers what routing and extraction take from hold after a
 # repair on global-route parasitics: top-eco-8 met hold by 5.3 ps on them with a 5 ps margin, and
 # its extracted result missed by 8.0 ps at one endpoint in notch 7.
+# The scan inputs of the flops, whose nets keep their extracted parasitics and whose hold cells
+# sit beside the flop on short new nets, take the smaller margin TOP_ECO_SCAN_HOLD_MARGIN: on
+# top-eco-9, 950 of the 1,492 hold cells served them at a 20 ps margin. They are left out of the
+# first repair by hold false paths, which the second removes.
 unset_dont_use [get_lib_cells */HB*]
+set scan_pins {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(TOP_ECO_HOLD_MARGIN)] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin lib_pin_name] eq "SI"} {
+    lappend scan_pins $pin
+  }
+}
+puts "ECO scan inputs below the hold margin [llength $scan_pins]"
+if {[llength $scan_pins]} {
+  set_false_path -hold -to $scan_pins
+}
 log_cmd repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -max_buffer_percent 30 -verbose
+if {[llength $scan_pins]} {
+  unset_path_exceptions -hold -to $scan_pins
+}
+log_cmd repair_timing -hold -hold_margin $::env(TOP_ECO_SCAN_HOLD_MARGIN) -max_buffer_percent 30 -verbose
 report_eco_timing hold
 
 

@@ -4,8 +4,9 @@
 # swaps of eco_swaps.txt; every wire stays. TOP_ECO_MODE=route reads 5_1_grt.odb, copies the
 # wires of the nets in eco_routed.txt from the routed scratch database (flow/top_eco_route.tcl),
 # makes the swaps held back for routing, and places the filler cells again. In both modes the
-# power grid's V6 arrays take the deck's cut spacing (flow/top_pdn_vias.tcl), and no net of more
-# than one pin may be left without a wire that had one in the source.
+# power grid's V6 arrays take the deck's cut spacing (flow/top_pdn_vias.tcl), M8 gets its pairs
+# midway (flow/top_pdn_m8.tcl), and no net of more than one pin may be left without a wire that
+# had one in the source.
 set source_variant [expr {[info exists ::env(TOP_ECO_SOURCE)] ? $::env(TOP_ECO_SOURCE) : "base"}]
 set base [file join [file dirname $::env(RESULTS_DIR)] $source_variant]
 set eco_mode [expr {[info exists ::env(TOP_ECO_MODE)] ? $::env(TOP_ECO_MODE) : "swaps"}]
@@ -48,6 +49,7 @@ if {$eco_mode eq "route"} {
   set unwired_before [eco_unwired_nets $block]
 }
 source $::env(FLOW_DIR)/top_pdn_vias.tcl
+source $::env(FLOW_DIR)/top_pdn_m8.tcl
 
 set swapped [eco_apply_swaps $block $::env(RESULTS_DIR)/eco_swaps.txt]
 

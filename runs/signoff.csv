@@ -15,16 +15,16 @@ dpa_tile,setup_slack_ns,0.005435
 dpa_tile,synth_cells,38213
 dpa_tile,timed_endpoints,16898
 dpa_tile,wire_length_um,141483
-rufiji_dpa,cell_area_um2,5376.29
+rufiji_dpa,cell_area_um2,5278.72
 rufiji_dpa,core_area_um2,111009
 rufiji_dpa,die_area_um2,112572
 rufiji_dpa,excepted_endpoints,1260
 rufiji_dpa,exceptions,16
-rufiji_dpa,hold_slack_ns,0.013707
+rufiji_dpa,hold_slack_ns,0.007757
 rufiji_dpa,max_delays_ns,10.889
 rufiji_dpa,period_ns,0.889
-rufiji_dpa,power_mw,144.585
-rufiji_dpa,setup_slack_ns,0.00143
+rufiji_dpa,power_mw,144.549
+rufiji_dpa,setup_slack_ns,0.001965
 rufiji_dpa,synth_cells,25430
 rufiji_dpa,timed_endpoints,25520
-rufiji_dpa,wire_length_um,398678
+rufiji_dpa,wire_length_um,395296

@@ -15,19 +15,21 @@ that sees a mismatch replays its unverified beats from its own buffers.
 its M4 and M5 tracks on its pins' centres, its setup is closed by a threshold-voltage ECO on the
 routed database (`make -f flow/flow.mk DESIGN=dpa_tile flow-eco`), and its full sign-off run
 ends in SIGNOFF PASS (tile-eco-3, run again after its assertions changed). The top is routed to GDS on the signed-off tile in ten passes
-of detailed routing (top-route-11). An ECO on its routed database (top-eco-9,
+of detailed routing (top-route-11). An ECO on its routed database (top-eco-10,
 `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco`) runs in two steps. The first repairs slew
-and hold with margins, gives a late clock-gate enable a faster flavour, and routes the changed
-nets alone, with every other wire held as special wires. The second makes flavour swaps on the
-extracted result. In its sign-off:
-- setup (+1.4 ps at SS), hold (+13.7 ps at FF) and the port-register skew (37.2 ps against
+and hold with margins, gives a late clock-gate enable a faster flavour, routes the changed nets
+alone, with every other wire held as special wires, and adds M8 pairs midway between the grid's
+pairs. The second makes flavour swaps on the extracted result, for setup and for slew. In its
+sign-off:
+- setup (+2.0 ps at SS), hold (+7.8 ps at FF), slew and the port-register skew (38.1 ps against
   44.45 ps) are met in both modes at every corner;
 - gate-level simulation of the routed netlist passes every test with all four power-up seeds;
-- two pins exceed the slew limit at SS, by up to 22.5 ps;
-- routing has 956 rule markers (519 of them corner spacing) and 133 shorts, nearly all in the
-  quantizer's part of the south strip, and LVS finds 20 shorts;
-- the DRC deck finds 495 signal markers, most of them corner spacing on M3;
-- the static drop is 1.29% (VDD) and 1.33% (VSS) against 1.6%, and the scan shift passes
+- routing has 610 rule markers (357 of them corner spacing) and 64 shorts, nearly all in the
+  quantizer's part of the south strip, and LVS finds 12 shorts. Every marker that the ECO added
+  touches a net that it routed, against wires that its router does not check for corner spacing
+  (drc-trace-1);
+- the DRC deck finds 345 signal markers, most of them corner spacing on M3;
+- the static drop is 0.84% (VDD) and 0.94% (VSS) against 1.6%, and the scan shift passes
   through all 20 chains.
 
 Every miss stands in `signoff/pending`. The figures below name what was measured.
@@ -72,24 +74,25 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Tile static IR drop at the power-virus load | <= 0.8% | VDD 0.20%, VSS 0.25% at 16.2 mW | tile-eco-3 sign-off |
 | Tile's own drop at its clock buffers and gates, 1.25 x | <= 0.7% | VDD 0.24%, VSS 0.32% | `make own-ir`, tile-eco-3 |
 | Tile gate-level simulation | pass | pass | tile-eco-3 sign-off |
-| Top gate-level simulation | pass | pass, nine tests with four power-up settings each (two seeds failed on top-eco-8, when the tile's checks armed on a power-up value) | top-eco-9 sign-off |
+| Top gate-level simulation | pass | pass, nine tests with four power-up settings each (two seeds failed on top-eco-8, when the tile's checks armed on a power-up value) | top-eco-10 sign-off |
 | Top setup slack at SS, placed | >= -45 ps | +0.9 ps after repair | top-route-4 |
 | Top setup slack at SS, after the tree | >= 0 | -7.6 ps after bounded repair on the pipelined RTL (-164.5 ps on the frozen RTL), open | top-route-4 (top-route-3) |
-| Top setup slack at SS, signed off | >= 0 | +1.4 ps, met, with the quantizer's read gate as L and 33 flavour swaps on the extracted ECO (-11.6 ps on top-eco-8) | top-eco-9 sign-off |
-| Top port-register skew | 5% of the period (44.45 ps) | 37.2 ps at SS, met | top-eco-9 sign-off |
-| Top hold, both modes, every corner | >= 0 | +13.7 ps at FF, met, with a 20 ps margin in the ECO's hold repair (-8.0 ps at one endpoint on top-eco-8) | top-eco-9 sign-off |
-| Top routing | no markers | 956 rule markers, 519 of them corner spacing, and 133 shorts, nearly all in the south strip (916 and 362 on top-eco-8); the router left 68 markers on top-route-11 after ten passes and 165 on the ECO's 3,213 nets; LVS found 20 shorts, open | top-eco-9 sign-off |
-| Top DRC deck | no markers | 495 signal markers in the south strip (corner spacing on M2 and M3, M4 and M5 spacing), no V6 marker (135 on top-eco-8, whose ECO rerouted 373 nets against 3,033 here), open | top-eco-9 sign-off |
-| Flat timing of the array | >= 0 | setup -41.1 ps (func, SS, 33 endpoints, worst the quantizer's read gate), hold met (+2.2 ps, func, FF; -11.2 ps on top-eco-8), shift met (hold +14.7 ps); every driver with a load has parasitics, open | `make own-flat`, top-eco-9 with tile-eco-3 |
-| Top static IR drop at the power-virus load | <= 1.6% | VDD 1.29%, VSS 1.33% | top-eco-9 sign-off |
-| Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | VDD 1.86%, VSS 1.98% | `make own-ir`, top-eco-9 with tile-eco-3 |
-| Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | VDD 1.86%, VSS 1.98%; the top's share 1.61% and 1.67% against its 1.3% budget, open (1.06% and 1.17% with M8 on a 6.25 um pitch, ir-trace-2) | `make own-ir`, top-eco-9 with tile-eco-3 |
-| SLVT share of cells | <= 25% | tile 0.8%, top 2.5% (829 of 33,771), both routed | `make own-slvt`, tile-eco-3 and top-eco-9 |
+| Top setup slack at SS, signed off | >= 0 | +2.0 ps, met, with 32 flavour swaps on the extracted ECO (+1.4 ps on top-eco-9) | top-eco-10 sign-off |
+| Top slew, every corner | 320 ps at SS | met, two drivers taken to SL by the ECO (2 pins over on top-eco-9) | top-eco-10 sign-off |
+| Top port-register skew | 5% of the period (44.45 ps) | 38.1 ps at SS, met | top-eco-10 sign-off |
+| Top hold, both modes, every corner | >= 0 | +7.8 ps at FF, met, with margins of 20 ps and 12 ps (scan inputs) in the ECO's hold repair (+13.7 ps on top-eco-9 with 20 ps everywhere) | top-eco-10 sign-off |
+| Top routing | no markers | 610 rule markers, 357 of them corner spacing, and 64 shorts, nearly all in the south strip (956 and 133 on top-eco-9); the router left 68 markers on top-route-11 after ten passes and 40 on the ECO's 1,315 nets; LVS found 12 shorts, open | top-eco-10 sign-off |
+| Top DRC deck | no markers | 345 signal markers in the south strip (corner spacing on M2 and M3, M4 and M5 spacing), no V6, M8 or V7 marker in the 235 windows that the deck ran on (495 on top-eco-9), open | top-eco-10 sign-off |
+| Flat timing of the array | >= 0 | setup -12.2 ps (func, SS, 4 endpoints, all from the top's scan lockup latches to a tile's first scan input, where the tile's view carries no derating, flat-trace-2; -41.1 ps on top-eco-9 with the port budgets counted from a tile register), hold met (+2.9 ps, func, FF), shift met (hold +10.0 ps); every driver with a load has parasitics, open | `make own-flat`, top-eco-10 with tile-eco-3 |
+| Top static IR drop at the power-virus load | <= 1.6% | VDD 0.84%, VSS 0.94% | top-eco-10 sign-off |
+| Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | VDD 1.30%, VSS 1.49% | `make own-ir`, top-eco-10 with tile-eco-3 |
+| Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | VDD 1.30%, VSS 1.49%; the top's share 1.06% and 1.17% against its 1.3% budget, met with the M8 pairs midway (1.61% and 1.67% on top-eco-9) | `make own-ir`, top-eco-10 with tile-eco-3 |
+| SLVT share of cells | <= 25% | tile 0.8%, top 2.6% (844 of 32,815), both routed | `make own-slvt`, tile-eco-3 and top-eco-10 |
 | Tile utilization of the L, placed | 58% | 57.4% of the core's L | `make own-utilization`, tile-route-5 |
 | Scan chains | no chain over about 2,100 flops | tile 2 x 2,097; top 16 x 2,100 through the tiles, 3 x 1,802 to 1,803, reg_clk 80 | check_floorplan, top-place-3 |
-| Scan shift through every chain | pass | pass: tile ECO netlist, 2 chains; routed top netlist with the tile's ECO netlist, 20 chains | `make scan-shift`, tile-eco-1 and top-eco-9 |
+| Scan shift through every chain | pass | pass: tile ECO netlist, 2 chains; routed top netlist with the tile's ECO netlist, 20 chains | `make scan-shift`, tile-eco-1 and top-eco-10 |
 | Tile cells | about 24,000 | 36,570 placed, 43,358 routed | tile-route-3 (tile-route-5) |
-| Top cells | about 14,000 | 33,771 routed | top-eco-9 |
+| Top cells | about 14,000 | 32,815 routed | top-eco-10 |
 
 The tile and top are larger than planned. The residue checks (two 48-bit mod-3 trees and
 the mod-7 trees per lane), the Booth trees mapped without the library's full adders (which
@@ -118,7 +121,7 @@ seen failing on its bad case in `tests/cases` (`make own-bad`, in CI).
 Two checks of the signoff command cannot serve the design, and their rows in `signoff/pending`
 start with `tool:`. Both take each tile as its bounding box, which covers the notch where the
 top keeps its own cells. The `macros` check counts 69,896 overlaps on the routed top
-(top-eco-9 with signoff 1.6d; 68,688 on top-eco-8), all in the notches. The `placement` check's `legal` item fails check_placement's
+(top-eco-10 with signoff 1.6d, tried again after the command's notice to try such rows again; 69,896 on top-eco-9), all in the notches. The `placement` check's `legal` item fails check_placement's
 padding test at all eight tiles, and it still fails with every padding set to 0 on a copy of
 that database. In their place stands `scripts/check_floorplan.tcl` on the top
 (`make -f flow/flow.mk DESIGN=rufiji_dpa flow-script FLOW_SCRIPT=scripts/check_floorplan.tcl
