@@ -229,7 +229,9 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 # gives the power grid's V6 arrays the deck's cut spacing (flow/top_pdn_vias.tcl) and M8 its
 # pairs midway (flow/top_pdn_m8.tcl).
 TOP_ECO_THREADS ?= 12
-TOP_ECO_ROUTE_PASSES ?= 12
+TOP_ECO_ROUTE_PASSES ?= 14
+# How the ECO route holds the nets it does not route: plain or special (flow/top_eco_route.tcl)
+TOP_ECO_ROUTE_HELD ?= plain
 TOP_ECO_PORT_HOLD_CELLS ?= 4
 # Hold margin of the repair on global-route parasitics, in ps (flow/top_eco.tcl)
 TOP_ECO_HOLD_MARGIN ?= 20
@@ -243,6 +245,7 @@ TOP_ECO_BASE = $(PROJECT_DIR)/build/flow/rufiji_dpa/results/asap7/rufiji_dpa/bas
 TOP_HOLD_RESULTS = $(PROJECT_DIR)/build/flow/rufiji_dpa/results/asap7/rufiji_dpa/hold
 TOP_ECO_RESULTS = $(PROJECT_DIR)/build/flow/rufiji_dpa/results/asap7/rufiji_dpa/eco
 TOP_ECO_ORFS = $(ORFS) NUM_CORES=$(TOP_ECO_THREADS) TOP_ECO_ROUTE_PASSES=$(TOP_ECO_ROUTE_PASSES) \
+  TOP_ECO_ROUTE_HELD=$(TOP_ECO_ROUTE_HELD) \
   TOP_ECO_PORT_HOLD_CELLS=$(TOP_ECO_PORT_HOLD_CELLS) TOP_ECO_FAST_LEAVES="$(TOP_ECO_FAST_LEAVES)" \
   TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_SCAN_HOLD_MARGIN=$(TOP_ECO_SCAN_HOLD_MARGIN)
 TOP_HOLD_ORFS = $(TOP_ECO_ORFS) FLOW_VARIANT=hold TOP_ECO_MODE=route TOP_ECO_SOURCE=base

@@ -1,12 +1,20 @@
 # DETAILED ROUTING OF THE ECO NETS
-# Route mode of the top ECO (flow/top_eco.tcl): routes the nets named in eco_nets.txt, and only
-# those, on the database that the repairs left (5_1_grt.odb). Every other net keeps its wire as
-# special wires of the same shapes and becomes a special net, which the router neither reroutes
-# nor reaches through for pin access; the router's own incremental mode reroutes the whole top
-# (50 min a pass on fourteen threads, top-eco-2 to top-eco-4 in runs/runs.rst) and stops with
-# DRT-1231 on pins of nets that were not changed. The result is a scratch database
-# (5_2_route_scratch.odb), from which flow/top_eco_apply.tcl copies the wires of the routed nets
-# (eco_routed.txt).
+# Route mode of the top ECO (flow/top_eco.tcl): routes the nets named in eco_nets.txt on the
+# database that the repairs left (5_1_grt.odb). The result is a scratch database
+# (5_2_route_scratch.odb), from which flow/top_eco_apply.tcl copies the wires of the nets listed in
+# eco_routed.txt. TOP_ECO_ROUTE_HELD says how every other net is held:
+# - plain (the default): each keeps its wire as a plain routed net without guides, so the router
+#   checks the ECO's wires against it with every rule, and may rip it up and route it again where a
+#   marker needs it; every net is then copied back. Pass by pass the markers follow the base's own
+#   detailed routing (999 after the fourth pass, against the base's 934; trial in runs/runs.rst).
+# - special: each keeps its wire as special wires of the same shapes and becomes a special net,
+#   which the router neither reroutes nor reaches through for pin access. The router's checker
+#   skips corner spacing and most end-of-line rules against special wires, so the ECO's wires
+#   break them unseen (drc-trace-1 in runs/runs.rst: 544 of top-eco-10's 610 sign-off markers
+#   touch ECO nets, where the router reported 40).
+# The router's own incremental mode on the database reroutes the whole top (50 min a pass on
+# fourteen threads, top-eco-2 to top-eco-4 in runs/runs.rst) and stops with DRT-1231 on pins of
+# nets that were not changed.
 # The scratch session reads the design from DEF (5_1_grt.def, which TOP_ECO_ROUTE_STEP=def writes
 # in a session of its own): read from the database, the router stopped with a segmentation fault
 # in odb::dbITerm::setAccessPoint when it wrote its result back, after eight passes (top-eco-7 in
@@ -38,10 +46,15 @@ close $input
 # Nets of more than one pin that have no wire are routed too: 149 such nets outside the list lost
 # their wires in the repairs' session on top-eco-7 (among them accept and rs_data[170], whose
 # drivers' flavour swaps were held back), where the cause was not traced.
+set held_mode [expr {[info exists ::env(TOP_ECO_ROUTE_HELD)] ? $::env(TOP_ECO_ROUTE_HELD) : "plain"}]
+if {$held_mode ni {plain special}} {
+  error "TOP_ECO_ROUTE_HELD is $held_mode, not plain or special"
+}
 set held 0
 set shapes 0
 set added 0
 set routed_nets {}
+set plain_nets {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
@@ -57,8 +70,12 @@ foreach net [$block getNets] {
     incr added
     continue
   }
-  incr shapes [eco_wire_to_special $net]
-  $net clearGuides
+  if {$held_mode eq "plain"} {
+    lappend plain_nets $net
+  } else {
+    incr shapes [eco_wire_to_special $net]
+    $net clearGuides
+  }
   incr held
 }
 set routed [expr {[llength $routed_nets] - $added}]
@@ -69,14 +86,23 @@ set output [open $::env(RESULTS_DIR)/eco_routed.txt w]
 foreach name $routed_nets {
   puts $output [list $name]
 }
+foreach net $plain_nets {
+  puts $output [list [$net getName]]
+}
 close $output
-puts "ECO nets held as special wires $held ($shapes shapes), nets to route $routed named and $added without a wire"
+puts "ECO nets held ($held_mode) $held ($shapes special shapes), nets to route $routed named and $added without a wire"
 
 # The guides kept in the database come from the base's global routing, and the incremental global
 # routing of the repairs does not write them, so the nets to route get theirs here; the global
 # router routes no special net, and reads the held wires as obstructions.
 source $::env(FASTROUTE_TCL)
 global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt
+# Held plain nets lose the guides that this global routing gave them: with guides, the router
+# routes them again from the start (20,006 neighbours of the ECO nets so held, trial in
+# runs/runs.rst, stopped with DRT-0206), and without them it keeps their wires as initial routes.
+foreach net $plain_nets {
+  $net clearGuides
+}
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
   -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1]

@@ -76,6 +76,34 @@ if {[string match *at_mean_arrival* $sdc]} {
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
+# SCAN INPUTS OUTSIDE SHIFT
+# The scan flop's Liberty checks on SI all carry a condition with SE high, so a flop whose SE the
+# mode's case analysis holds at 0 ignores its SI, and no path ends there in that mode. OpenSTA
+# times those checks regardless (its conditional checks are kept while cond_default arcs are
+# enabled), so the SI pins of such flops are taken out here, each only where its own SE pin is at
+# constant 0 in this session. In func mode that is every scan flop; in shift mode none, and the
+# shift sessions time the chains. Without it, func setup at the slow corner read -12.2 ps on four
+# lockup-latch-to-tile scan paths (flat-trace-3 in runs/runs.rst).
+set scan_enables [dict create]
+foreach pin [get_pins -quiet -hierarchical */SE] {
+  dict set scan_enables [get_full_name $pin] [sta::pin_sim_logic_value $pin]
+}
+set scan_held {}
+set scan_timed 0
+foreach pin [get_pins -quiet -hierarchical */SI] {
+  set enable [regsub {/SI$} [get_full_name $pin] /SE]
+  if {[dict exists $scan_enables $enable] && [dict get $scan_enables $enable] eq "0"} {
+    lappend scan_held $pin
+  } else {
+    incr scan_timed
+  }
+}
+if {[llength $scan_held]} {
+  set_false_path -to $scan_held
+}
+puts [format "flat scan inputs %s %s: %d left out with SE at constant 0, %d timed" $mode $corner \
+  [llength $scan_held] $scan_timed]
+
 # ANNOTATION
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
