@@ -35,16 +35,18 @@ $(OVERLAP_TECH_LEF): $(KIT_TECH_LEF)
 	grep -q "^LAYER OVERLAP" $@
 
 # STAGE RESTARTS
-# ORFS tracks its inputs by date but not the hooks that a stage sources, and the checkout is laid
-# anew each session. Each stage result keeps an MD5 stamp of its hooks; a hook whose content
-# differs from the stamp removes that result, and make rebuilds from there. A result without a
-# stamp is judged once by date. ORFS judges the RTL by date as well: stamps/rtl.md5 keeps the MD5
-# of the RTL that the results were synthesized from, and RTL of the same content that is newer takes
-# the stamp's date, which is no later than synthesis, so that a checkout laid anew does not
-# synthesize again. Dates only move back, since both levels read the same files.
-# An SDC of the same content as the one synthesized takes the date of the results' clock period in
-# the same way. An SDC edit that keeps the clock period restarts at 1_synth rather than at
-# synthesis, and one in its comments alone dates the results anew in their order.
+# make and ORFS judge results by their inputs' dates, and the checkout is laid anew each session.
+# flow/file_dates.sh, run whenever this file is read, gives each source file of the same content
+# the date it had when that content was first seen (stamps in build/file_dates), so that only new
+# content is newer than the results. ORFS does not track the hooks that a stage sources: each stage
+# result keeps an MD5 stamp of its hooks, a hook whose content differs from the stamp removes that
+# result, and make rebuilds from there. A result without a stamp is judged once by date. An SDC
+# edit that keeps the clock period restarts at 1_synth rather than at synthesis, and one in its
+# comments alone dates the results anew in their order.
+FILE_DATES := $(shell $(FLOW_DIR)/file_dates.sh $(PROJECT_DIR) $(PROJECT_DIR)/build/file_dates >/dev/null || echo failed)
+ifneq ($(FILE_DATES),)
+$(error flow/file_dates.sh failed)
+endif
 common_hooks = 1_2_yosys.v:synth.tcl 1_synth.odb:scan_swap.tcl 2_1_floorplan.odb:outline.tcl \
   2_1_floorplan.odb:rc.tcl 2_1_floorplan.odb:asap7.mk 2_1_floorplan.odb:$(DESIGN)/config.mk \
   3_3_place_gp.odb:scan_stitch.tcl 3_4_place_resized.odb:place_repair.tcl 3_5_place_dp.odb:supply_connect.tcl \
@@ -77,19 +79,7 @@ flow-hooks:
 	  fi; \
 	  echo $$sum > $$stamp; \
 	done
-	@rtl="$$($(ORFS) -s print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')"; \
-	[ -n "$$rtl" ] || { echo "flow-hooks: no VERILOG_FILES for $(DESIGN)"; exit 1; }; \
-	stamp=$(FLOW_RESULTS)/stamps/rtl.md5; sum=$$(cat $$rtl | md5sum | cut -d' ' -f1); \
-	if [ -f $(FLOW_RESULTS)/1_2_yosys.v ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" = "$$sum" ]; then \
-	  for file in $$rtl; do if [ $$file -nt $$stamp ]; then touch -r $$stamp $$file; fi; done; \
-	elif [ ! -f $$stamp ] || [ "$$(cat $$stamp)" != "$$sum" ]; then \
-	  echo "RTL of $(DESIGN) without a stamp or changed: judged by date"; echo $$sum > $$stamp; \
-	  rtlil=$(FLOW_RESULTS)/1_1_yosys_canonicalize.rtlil; \
-	  if [ -f $$rtlil ] && [ -z "$$(find $$rtl -newer $$rtlil)" ]; then touch -r $$rtlil $$stamp; fi; \
-	fi
 	@period=$(FLOW_RESULTS)/clock_period.txt; results=$(FLOW_RESULTS); \
-	if [ -f $$period ] && [ $(FLOW_SDC) -nt $$period ] && cmp -s $(FLOW_SDC) $$results/1_2_yosys.sdc; then \
-	  touch -r $$period $(FLOW_SDC); fi; \
 	if [ -f $$period ] && [ -f $$results/1_2_yosys.v ] && [ "$$(cat $$period)" = "$(FLOW_PERIOD)" ] \
 	    && [ $(FLOW_SDC) -nt $$period ]; then \
 	  if [ "$$(sed '/^ *#/d' $(FLOW_SDC) | md5sum)" != "$$(sed '/^ *#/d' $$results/1_2_yosys.sdc | md5sum)" ]; then \
