@@ -3,8 +3,8 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-# Cores for each signoff run of make signoff; empty leaves the command's own default
-SIGNOFF_JOBS ?=
+# Options for each signoff run of make signoff, such as -j 8 or --record
+SIGNOFF_ARGS ?=
 
 .PHONY: all test ci bench model vectors signoff signoff-tile signoff-top clean
 
@@ -64,12 +64,12 @@ views: tile-views top-views
 # and the target fails when any did.
 signoff-tile: tile-views
 	mkdir -p build/signoff
-	$(SIGNOFF) run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) signoff/dpa_tile.toml | tee build/signoff/dpa_tile.log
+	$(SIGNOFF) run $(SIGNOFF_ARGS) signoff/dpa_tile.toml | tee build/signoff/dpa_tile.log
 	tail -n 1 build/signoff/dpa_tile.log | grep -q "^SIGNOFF PASS"
 
 signoff-top: top-views
 	mkdir -p build/signoff
-	$(SIGNOFF) run $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) signoff/rufiji_dpa.toml | tee build/signoff/rufiji_dpa.log
+	$(SIGNOFF) run $(SIGNOFF_ARGS) signoff/rufiji_dpa.toml | tee build/signoff/rufiji_dpa.log
 	tail -n 1 build/signoff/rufiji_dpa.log | grep -q "^SIGNOFF PASS"
 
 signoff:

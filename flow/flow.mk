@@ -113,32 +113,41 @@ flow-abstract:
 	  $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/tile_abstract.tcl ABSTRACT_STAGE=$(ABSTRACT_STAGE) CORNERS=$$corner \
 	    VIEWS_DIR=$(VIEWS_DIR) RUN_LOG_NAME_STEM=abstract_$$corner || exit 1; done
 
+# A view is written to VIEWS_DIR/new and copied over only where its content differs, so that an
+# unchanged view keeps its date: the top's ORFS stages depend on the tile's LEF and Liberty by date.
+# $(1) the folder of new views, $(2) the views' folder
+update_views = for view in $(1)/*; do cmp -s $$view $(2)/$$(basename $$view) || cp $$view $(2)/; done; rm -rf $(1)
+
 # Hand-off views of the routed tile after its timing ECO, for the top and for integration: LEF,
 # one Liberty view a corner, netlist and SPEF in build/flow/dpa_tile/views
 VIEWS_DIR = $(FLOW_WORK)/views
 .PHONY: flow-views
 flow-views:
-	mkdir -p $(VIEWS_DIR)
+	rm -rf $(VIEWS_DIR)/new
+	mkdir -p $(VIEWS_DIR)/new
 	for corner in slow typical fast; do \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/tile_abstract.tcl ABSTRACT_STAGE=6_final \
-	    CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR) RUN_LOG_NAME_STEM=views_$$corner || exit 1; done
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/dpa_tile.v
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/dpa_tile.spef
-	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS_DIR)/dpa_tile.sdc
+	    CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR)/new RUN_LOG_NAME_STEM=views_$$corner || exit 1; done
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/new/dpa_tile.v
+	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/new/dpa_tile.spef
+	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS_DIR)/new/dpa_tile.sdc
+	$(call update_views,$(VIEWS_DIR)/new,$(VIEWS_DIR))
 
 # Hand-off views of the routed top after its ECO: LEF, one Liberty view a corner, netlist, SPEF and
 # SDC
 TOP_VIEWS_DIR = $(FLOW_WORK)/views
 .PHONY: flow-top-views
 flow-top-views:
-	mkdir -p $(TOP_VIEWS_DIR)
+	rm -rf $(TOP_VIEWS_DIR)/new
+	mkdir -p $(TOP_VIEWS_DIR)/new
 	for corner in slow typical fast; do \
 	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(FLOW_DIR)/top_views.tcl CORNERS=$$corner \
-	    VIEWS_DIR=$(TOP_VIEWS_DIR) RUN_LOG_NAME_STEM=views_$$corner || exit 1; done
-	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS_DIR)/rufiji_dpa.v
-	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_VIEWS_DIR)/rufiji_dpa.spef
-	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_VIEWS_DIR)/rufiji_dpa.sdc
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEWS_DIR)/rufiji_dpa.gds
+	    VIEWS_DIR=$(TOP_VIEWS_DIR)/new RUN_LOG_NAME_STEM=views_$$corner || exit 1; done
+	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS_DIR)/new/rufiji_dpa.v
+	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_VIEWS_DIR)/new/rufiji_dpa.spef
+	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_VIEWS_DIR)/new/rufiji_dpa.sdc
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEWS_DIR)/new/rufiji_dpa.gds
+	$(call update_views,$(TOP_VIEWS_DIR)/new,$(TOP_VIEWS_DIR))
 
 # CI
 # The tile through placement, held to its constraints and to its floorplan and scan targets.
