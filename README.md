@@ -165,11 +165,17 @@ Verilator, Icarus Verilog, Python 3 and, for `make model` only, rumur (Debian pa
 | `make tile-gds`, `make top-gds` | a level to GDS (the top builds the tile and its views first) |
 | `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make -f flow/flow.mk DESIGN=dpa_tile flow-eco` | the tile's timing ECO on its routed database (part of `make tile-gds`) |
-| `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-hold` | the first step of the top's ECO on its routed database (`flow/top_eco.tcl` in route mode, part of `make top-gds`): design rules, hold buffers and the late port registers' clock leaves; the changed nets are routed alone with every other wire held as special wires (`flow/top_eco_route.tcl`) and copied into a fresh copy (`flow/top_eco_apply.tcl`), kept as the variant `hold` |
+| `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-hold` | the first step of the top's ECO on its routed database (`flow/top_eco.tcl` in route mode, part of `make top-gds`): design rules, hold buffers and the late port registers' clock leaves; the changed nets are routed against every other net, which stays a plain routed net without guides, so that the router checks every rule against it and routes it again where a marker needs that (`flow/top_eco_route.tcl`, `TOP_ECO_ROUTE_HELD=plain`; `special` holds them as special wires, which the router does not check for corner spacing); every net's wire is copied into a fresh copy (`flow/top_eco_apply.tcl`), kept as the variant `hold` |
 | `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco` | the second step (part of `make top-gds`): flavour swaps of the setup paths and of the drivers of pins over the slew limit on the extracted variant `hold`, made on a fresh copy by `flow/top_eco_apply.tcl`, kept as the variant `eco`; both steps give the grid's V6 arrays the deck's cut spacing (`flow/top_pdn_vias.tcl`) and M8 its pairs midway (`flow/top_pdn_m8.tcl`) |
 | `make equiv-sequencer` | the proof that the sequencer after freeze equals the frozen one with the drain test's hold term (`equiv-sequencer-bad` must fail) |
 | `make own-checks`, `make scan-shift` | the project's own checks on the routed levels |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each and the own checks; it fails unless every step passes (not yet run end to end: the figures above come from its parts, run one by one) |
+
+A stage is built again when its inputs' content changes, not their dates. Whenever
+`flow/flow.mk` is read, `flow/file_dates.sh` gives each source file whose content is unchanged
+the date it had when that content was first seen (stamps in `build/file_dates`); each stage's
+hooks carry MD5 stamps of their own, and the hand-off views are copied over only where they
+differ, since the top's stages depend on the tile's LEF and Liberty by date.
 
 The test command that CI calls is `bash .ci/run`. It runs the reference model's
 self-test, the four-state check and the own checks' bad cases, `signoff run` with
