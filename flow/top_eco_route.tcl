@@ -3,15 +3,18 @@
 # database that the repairs left (5_1_grt.odb). The result is a scratch database
 # (5_2_route_scratch.odb), from which flow/top_eco_apply.tcl copies the wires of the nets listed in
 # eco_routed.txt. TOP_ECO_ROUTE_HELD says how every other net is held:
-# - plain (the default): each keeps its wire as a plain routed net without guides, so the router
-#   checks the ECO's wires against it with every rule, and may rip it up and route it again where a
-#   marker needs it; every net is then copied back. Pass by pass the markers follow the base's own
-#   detailed routing (999 after the fourth pass, against the base's 934; trial in runs/runs.rst).
-# - special: each keeps its wire as special wires of the same shapes and becomes a special net,
-#   which the router neither reroutes nor reaches through for pin access. The router's checker
-#   skips corner spacing and most end-of-line rules against special wires, so the ECO's wires
-#   break them unseen (drc-trace-1 in runs/runs.rst: 544 of top-eco-10's 610 sign-off markers
-#   touch ECO nets, where the router reported 40).
+# - special (the default): each keeps its wire as special wires of the same shapes and becomes a
+#   special net, which the router neither reroutes nor reaches through for pin access. The
+#   router's checker skips corner spacing and most end-of-line rules against special wires, so the
+#   ECO's wires break them unseen (drc-trace-1 in runs/runs.rst: 544 of top-eco-10's 610 sign-off
+#   markers touch ECO nets, where the router reported 40).
+# - plain: each keeps its wire as a plain routed net without guides, so the router checks the
+#   ECO's wires against it with every rule and may rip it up and route it again where a marker
+#   needs it; every net is then copied back. Its passes follow the base's own detailed routing
+#   (999 markers after the fourth, against the base's 934), but on top-eco-10's repairs the router
+#   stopped in its fifth pass with DRT-1231 on the SE pin of a flop whose net it had not been asked
+#   to route (top-eco-12 in runs/runs.rst). The router raises that error where a net's wire
+#   reaches a pin inside a worker's box that holds none of the pin's access points.
 # The router's own incremental mode on the database reroutes the whole top (50 min a pass on
 # fourteen threads, top-eco-2 to top-eco-4 in runs/runs.rst) and stops with DRT-1231 on pins of
 # nets that were not changed.
@@ -46,7 +49,7 @@ close $input
 # Nets of more than one pin that have no wire are routed too: 149 such nets outside the list lost
 # their wires in the repairs' session on top-eco-7 (among them accept and rs_data[170], whose
 # drivers' flavour swaps were held back), where the cause was not traced.
-set held_mode [expr {[info exists ::env(TOP_ECO_ROUTE_HELD)] ? $::env(TOP_ECO_ROUTE_HELD) : "plain"}]
+set held_mode [expr {[info exists ::env(TOP_ECO_ROUTE_HELD)] ? $::env(TOP_ECO_ROUTE_HELD) : "special"}]
 if {$held_mode ni {plain special}} {
   error "TOP_ECO_ROUTE_HELD is $held_mode, not plain or special"
 }
