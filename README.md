@@ -165,7 +165,7 @@ Verilator, Icarus Verilog, Python 3 and, for `make model` only, rumur (Debian pa
 | `make tile-gds`, `make top-gds` | a level to GDS (the top builds the tile and its views first) |
 | `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make -f flow/flow.mk DESIGN=dpa_tile flow-eco` | the tile's timing ECO on its routed database (part of `make tile-gds`) |
-| `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-hold` | the first step of the top's ECO on its routed database (`flow/top_eco.tcl` in route mode, part of `make top-gds`): design rules, hold buffers and the late port registers' clock leaves; the changed nets are routed against every other net, which stays a plain routed net without guides, so that the router checks every rule against it and routes it again where a marker needs that (`flow/top_eco_route.tcl`, `TOP_ECO_ROUTE_HELD=plain`; `special` holds them as special wires, which the router does not check for corner spacing); every net's wire is copied into a fresh copy (`flow/top_eco_apply.tcl`), kept as the variant `hold` |
+| `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-hold` | the first step of the top's ECO on its routed database (`flow/top_eco.tcl` in route mode, part of `make top-gds`): design rules, hold buffers and the late port registers' clock leaves; the changed nets are routed alone with every other wire held as special wires (`flow/top_eco_route.tcl`) and copied into a fresh copy (`flow/top_eco_apply.tcl`), kept as the variant `hold`; `TOP_ECO_ROUTE_HELD=plain` holds the other nets as plain nets without guides, which the router checks with every rule, but stopped with DRT-1231 in its fifth pass (top-eco-12) |
 | `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco` | the second step (part of `make top-gds`): flavour swaps of the setup paths and of the drivers of pins over the slew limit on the extracted variant `hold`, made on a fresh copy by `flow/top_eco_apply.tcl`, kept as the variant `eco`; both steps give the grid's V6 arrays the deck's cut spacing (`flow/top_pdn_vias.tcl`) and M8 its pairs midway (`flow/top_pdn_m8.tcl`) |
 | `make equiv-sequencer` | the proof that the sequencer after freeze equals the frozen one with the drain test's hold term (`equiv-sequencer-bad` must fail) |
 | `make own-checks`, `make scan-shift` | the project's own checks on the routed levels |
