@@ -129,8 +129,10 @@ foreach line [split $annotation \n] {
   } else {
     unreadable "unannotated driver $name is neither a pin nor a port"
   }
+  # A pin on no net gives the net NULL, which has no load; looked up as a net, it gave two warnings
+  # a driver (6,250 in each of the top's flat sessions).
   set loads 0
-  if {[llength $net]} {
+  if {[llength $net] && $net ne "NULL"} {
     set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
       + [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]}]
   }
