@@ -15,6 +15,10 @@ dpa_tile,setup_slack_ns,0.005435
 dpa_tile,synth_cells,38213
 dpa_tile,timed_endpoints,16898
 dpa_tile,wire_length_um,141483
+rufiji_dpa,bench_cycles,1600
+rufiji_dpa,bench_macs_per_cycle,192
+rufiji_dpa,bench_workload_end_ns,1688.51
+rufiji_dpa,bench_workload_start_ns,379.903
 rufiji_dpa,cell_area_um2,5278.72
 rufiji_dpa,core_area_um2,111009
 rufiji_dpa,die_area_um2,112572
