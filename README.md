@@ -14,7 +14,8 @@ that sees a mismatch replays its unverified beats from its own buffers.
 **The tile is signed off; the top is not.** The RTL is frozen. The tile is routed to GDS with
 its M4 and M5 tracks on its pins' centres, its setup is closed by a threshold-voltage ECO on the
 routed database (`make -f flow/flow.mk DESIGN=dpa_tile flow-eco`), and its full sign-off run
-ends in SIGNOFF PASS (tile-eco-3, run again after its assertions changed). The top is routed to GDS on the signed-off tile in ten passes
+ends in SIGNOFF PASS (tile-eco-3, run again after its assertions changed, and again as the first
+step of `make signoff`). The top is routed to GDS on the signed-off tile in ten passes
 of detailed routing (top-route-11). An ECO on its routed database (top-eco-10,
 `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco`) runs in two steps. The first repairs slew
 and hold with margins, gives a late clock-gate enable a faster flavour, routes the changed nets
@@ -27,10 +28,16 @@ sign-off:
 - routing has 610 rule markers (357 of them corner spacing) and 64 shorts, nearly all in the
   quantizer's part of the south strip, and LVS finds 12 shorts. Every marker that the ECO added
   touches a net that it routed, against wires that its router does not check for corner spacing
-  (drc-trace-1);
+  (drc-trace-1). Routing the changed nets against plain held nets, which the router checks with
+  every rule, stopped with DRT-1231 in its fifth pass (top-eco-12);
 - the DRC deck finds 345 signal markers, most of them corner spacing on M3;
 - the static drop is 0.84% (VDD) and 0.94% (VSS) against 1.6%, and the scan shift passes
-  through all 20 chains.
+  through all 20 chains;
+- flat timing of the assembled array meets setup and hold in both modes.
+
+`make signoff` ran its five steps on these databases: the tile's run passes, and the top's full
+run (every check in one run) passes 23 checks and stays open on routing, LVS, DRC and the two
+tool rows below; every own check passes.
 
 Every miss stands in `signoff/pending`. The figures below name what was measured.
 
@@ -83,7 +90,7 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Top hold, both modes, every corner | >= 0 | +7.8 ps at FF, met, with margins of 20 ps and 12 ps (scan inputs) in the ECO's hold repair (+13.7 ps on top-eco-9 with 20 ps everywhere) | top-eco-10 sign-off |
 | Top routing | no markers | 610 rule markers, 357 of them corner spacing, and 64 shorts, nearly all in the south strip (956 and 133 on top-eco-9); the router left 68 markers on top-route-11 after ten passes and 40 on the ECO's 1,315 nets; LVS found 12 shorts, open | top-eco-10 sign-off |
 | Top DRC deck | no markers | 345 signal markers in the south strip (corner spacing on M2 and M3, M4 and M5 spacing), no V6, M8 or V7 marker in the 235 windows that the deck ran on (495 on top-eco-9), open | top-eco-10 sign-off |
-| Flat timing of the array | >= 0 | setup -12.2 ps (func, SS, 4 endpoints, all from the top's scan lockup latches to a tile's first scan input, where the tile's view carries no derating, flat-trace-2; -41.1 ps on top-eco-9 with the port budgets counted from a tile register), hold met (+2.9 ps, func, FF), shift met (hold +10.0 ps); every driver with a load has parasitics, open | `make own-flat`, top-eco-10 with tile-eco-3 |
+| Flat timing of the array | >= 0 | met: setup +2.4 ps (func, SS), hold +2.9 ps (func, FF), shift setup +4,790.9 ps and hold +10.0 ps; in func the SI pins of flops whose SE is at constant 0 are left out, since the Liberty's SI checks hold only with SE high (-12.2 ps on 4 lockup-to-tile scan paths before, flat-trace-3); every driver with a load has parasitics | `make own-flat` in make signoff, top-eco-10 with tile-eco-3 |
 | Top static IR drop at the power-virus load | <= 1.6% | VDD 0.84%, VSS 0.94% | top-eco-10 sign-off |
 | Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | VDD 1.30%, VSS 1.49% | `make own-ir`, top-eco-10 with tile-eco-3 |
 | Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | VDD 1.30%, VSS 1.49%; the top's share 1.06% and 1.17% against its 1.3% budget, met with the M8 pairs midway (1.61% and 1.67% on top-eco-9) | `make own-ir`, top-eco-10 with tile-eco-3 |
@@ -120,8 +127,8 @@ seen failing on its bad case in `tests/cases` (`make own-bad`, in CI).
 
 Two checks of the signoff command cannot serve the design, and their rows in `signoff/pending`
 start with `tool:`. Both take each tile as its bounding box, which covers the notch where the
-top keeps its own cells. The `macros` check counts 69,896 overlaps on the routed top
-(top-eco-10 with signoff 1.6d, tried again after the command's notice to try such rows again; 69,896 on top-eco-9), all in the notches. The `placement` check's `legal` item fails check_placement's
+top keeps its own cells. The `macros` check counts 69,189 overlaps on the routed top
+(top-eco-10 with signoff 1.6d, tried again after the command's notice to try such rows again, and again in the full run of `make signoff`; 69,896 on top-eco-9), all in the notches. The `placement` check's `legal` item fails check_placement's
 padding test at all eight tiles, and it still fails with every padding set to 0 on a copy of
 that database. In their place stands `scripts/check_floorplan.tcl` on the top
 (`make -f flow/flow.mk DESIGN=rufiji_dpa flow-script FLOW_SCRIPT=scripts/check_floorplan.tcl
@@ -169,7 +176,7 @@ Verilator, Icarus Verilog, Python 3 and, for `make model` only, rumur (Debian pa
 | `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco` | the second step (part of `make top-gds`): flavour swaps of the setup paths and of the drivers of pins over the slew limit on the extracted variant `hold`, made on a fresh copy by `flow/top_eco_apply.tcl`, kept as the variant `eco`; both steps give the grid's V6 arrays the deck's cut spacing (`flow/top_pdn_vias.tcl`) and M8 its pairs midway (`flow/top_pdn_m8.tcl`) |
 | `make equiv-sequencer` | the proof that the sequencer after freeze equals the frozen one with the drain test's hold term (`equiv-sequencer-bad` must fail) |
 | `make own-checks`, `make scan-shift` | the project's own checks on the routed levels |
-| `make signoff` | both levels from the checkout to GDS, `signoff run` on each and the own checks; it fails unless every step passes (not yet run end to end: the figures above come from its parts, run one by one) |
+| `make signoff` | both levels from the checkout to GDS, `signoff run` on each and the own checks; it fails unless every step passes (`SIGNOFF_ARGS` passes options such as `-j 12 --record` to each run). Its five steps ran on tile-eco-3 and top-eco-10 in two calls, the tile's first; it fails only at `signoff-top`, on routing, LVS, DRC and the two tool rows |
 
 A stage is built again when its inputs' content changes, not their dates. Whenever
 `flow/flow.mk` is read, `flow/file_dates.sh` gives each source file whose content is unchanged
