@@ -3,18 +3,20 @@
 # database that the repairs left (5_1_grt.odb). The result is a scratch database
 # (5_2_route_scratch.odb), from which flow/top_eco_apply.tcl copies the wires of the nets listed in
 # eco_routed.txt. TOP_ECO_ROUTE_HELD says how every other net is held:
-# - special (the default): each keeps its wire as special wires of the same shapes and becomes a
-#   special net, which the router neither reroutes nor reaches through for pin access. The
-#   router's checker skips corner spacing and most end-of-line rules against special wires, so the
-#   ECO's wires break them unseen (drc-trace-1 in runs/runs.rst: 544 of top-eco-10's 610 sign-off
-#   markers touch ECO nets, where the router reported 40).
-# - plain: each keeps its wire as a plain routed net without guides, so the router checks the
-#   ECO's wires against it with every rule and may rip it up and route it again where a marker
-#   needs it; every net is then copied back. Its passes follow the base's own detailed routing
-#   (999 markers after the fourth, against the base's 934), but on top-eco-10's repairs the router
-#   stopped in its fifth pass with DRT-1231 on the SE pin of a flop whose net it had not been asked
-#   to route (top-eco-12 in runs/runs.rst). The router raises that error where a net's wire
-#   reaches a pin inside a worker's box that holds none of the pin's access points.
+# - plain (the default): each keeps its wire as a plain routed net without guides, so the router
+#   checks the ECO's wires against it with every rule and may rip it up and route it again where a
+#   marker needs it; every net is then copied back. Its passes follow the base's own detailed
+#   routing (999 markers after the fourth, against the base's 934). A held net whose wire meets a
+#   pin away from every access point of that pin loses its wire first and is routed with the ECO's
+#   nets: on top-eco-10's repairs the router stopped in its fifth pass with DRT-1231 on such a pin,
+#   the SE pin of a flop whose net it had not been asked to route (top-eco-12 and route-trace-1 in
+#   runs/runs.rst). The router raises that error where a net's wire reaches a pin inside a
+#   worker's box that holds none of the pin's access points.
+# - special: each keeps its wire as special wires of the same shapes and becomes a special net,
+#   which the router neither reroutes nor reaches through for pin access. The router's checker
+#   skips corner spacing and most end-of-line rules against special wires, so the ECO's wires
+#   break them unseen (drc-trace-1 in runs/runs.rst: 544 of top-eco-10's 610 sign-off markers
+#   touch ECO nets, where the router reported 40).
 # The router's own incremental mode on the database reroutes the whole top (50 min a pass on
 # fourteen threads, top-eco-2 to top-eco-4 in runs/runs.rst) and stops with DRT-1231 on pins of
 # nets that were not changed.
@@ -46,13 +48,34 @@ foreach line [split [read $input] "\n"] {
 }
 close $input
 
-# Nets of more than one pin that have no wire are routed too: 149 such nets outside the list lost
-# their wires in the repairs' session on top-eco-7 (among them accept and rs_data[170], whose
-# drivers' flavour swaps were held back), where the cause was not traced.
 set held_mode [expr {[info exists ::env(TOP_ECO_ROUTE_HELD)] ? $::env(TOP_ECO_ROUTE_HELD) : "special"}]
 if {$held_mode ni {plain special}} {
   error "TOP_ECO_ROUTE_HELD is $held_mode, not plain or special"
 }
+set via_args {}
+foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
+  if {[info exists ::env($var)] && $::env($var) ne ""} {
+    lappend via_args $flag $::env($var)
+  }
+}
+# Held plain nets whose wire meets a pin away from every access point that this session's pin
+# access gives lose their wire and are routed with the ECO's nets, since the router stops with
+# DRT-1231 where a worker's box holds such a point and none of the pin's access points (25 nets on
+# top-eco-10's repairs, among them the SE pin on which top-eco-12 stopped; route-trace-1 in
+# runs/runs.rst). The router computes the same access points again, from the same design.
+if {$held_mode eq "plain"} {
+  pin_access {*}$via_args
+  set removed 0
+  foreach name [eco_off_access_nets $block $eco_nets] {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+    incr removed
+  }
+  puts "ECO wires removed at pins away from their access points $removed"
+}
+
+# Nets of more than one pin that have no wire are routed too: 149 such nets outside the list lost
+# their wires in the repairs' session on top-eco-7 (among them accept and rs_data[170], whose
+# drivers' flavour swaps were held back), where the cause was not traced.
 set held 0
 set shapes 0
 set added 0
@@ -107,12 +130,6 @@ foreach net $plain_nets {
   $net clearGuides
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
-  -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1]
-foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
-  if {[info exists ::env($var)] && $::env($var) ne ""} {
-    lappend route_args $flag $::env($var)
-  }
-}
-detailed_route {*}$route_args
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt \
+  -droute_end_iter $::env(TOP_ECO_ROUTE_PASSES) -verbose 1 {*}$via_args
 write_db $::env(RESULTS_DIR)/5_2_route_scratch.odb

@@ -154,3 +154,166 @@ proc eco_copy_wire {src_net dst_net} {
   $encoder end
   return $ops
 }
+
+# The nets whose detailed wire meets one of their pins at a point that is no access point of that
+# pin, as a list of net names; nets named in the dict skip are left out. The access points are
+# those that pin_access stored in the block, read by id: the router stores each pin's list for one
+# class of instances as a run of consecutive ids on one master pin, cell pins first, then the
+# tiles' pins, then the ports'. A cell pin's list is the run that holds its preferred point; a
+# tile pin's are all runs of its master pin; a port's come from its pins. Points are relative to
+# the instance's location, in its orientation. A wire meets a pin where a path point or a via's
+# layer lies on one of the pin's shapes of that layer. The router raises DRT-1231 where such a
+# point lies inside a worker's box and none of the pin's access points does (top-eco-12 and
+# route-trace-1 in runs/runs.rst).
+proc eco_off_access_nets {block skip} {
+  # Read no id past the table's end: the largest known id bounds the reads.
+  set last_id 0
+  foreach iterm [$block getITerms] {
+    foreach ap [$iterm getPrefAccessPoints] {
+      set last_id [expr {max($last_id, [$ap getId])}]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach ap [$bpin getAccessPoints] {
+        set last_id [expr {max($last_id, [$ap getId])}]
+      }
+    }
+  }
+  if {$last_id == 0} {
+    error "ECO access points: none in the block (pin_access not run)"
+  }
+  set run -1
+  set last_pin ""
+  set master_points 0
+  for {set id 1} {$id <= $last_id} {incr id} {
+    set ap [odb::dbAccessPoint_getAccessPoint $block $id]
+    set mpin [$ap getMPin]
+    if {$mpin eq "NULL"} {
+      set last_pin ""
+      continue
+    }
+    if {$mpin ne $last_pin} {
+      incr run
+      set last_pin $mpin
+      lappend runs_of_pin($mpin) $run
+    }
+    set run_of($id) $run
+    lappend run_points($run) [$ap getPoint]
+    incr master_points
+  }
+  puts "ECO access points: $master_points on master pins in [expr {$run + 1}] runs, ids up to $last_id"
+
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set contacts 0
+  set off [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $skip [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    # Path points and via points, each with its layer
+    set points {}
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $path]} {
+      set point [odb::dbWirePath_point_get $path]
+      lappend points [list [$point getX] [$point getY] [[odb::dbWirePath_layer_get $path] getName]]
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set xy [list [$point getX] [$point getY]]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lappend points [concat $xy [[$via getBottomLayer] getName]] [concat $xy [[$via getTopLayer] getName]]
+        } else {
+          lappend points [concat $xy [[$shape getTechLayer] getName]]
+        }
+      }
+    }
+    set pins {}
+    foreach bterm [$net getBTerms] {
+      set aps [dict create]
+      set shapes {}
+      foreach bpin [$bterm getBPins] {
+        foreach ap [$bpin getAccessPoints] {
+          dict set aps [$ap getPoint] 1
+        }
+        foreach box [$bpin getBoxes] {
+          lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      lappend pins [list PIN/[$bterm getName] $aps $shapes]
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      lassign [$inst getLocation] x0 y0
+      set runs {}
+      foreach ap [$iterm getPrefAccessPoints] {
+        lappend runs $run_of([$ap getId])
+      }
+      if {[$master getType] eq "BLOCK"} {
+        foreach mpin [[$iterm getMTerm] getMPins] {
+          if {[info exists runs_of_pin($mpin)]} {
+            lappend runs {*}$runs_of_pin($mpin)
+          }
+        }
+      }
+      set aps [dict create]
+      foreach r $runs {
+        foreach point $run_points($r) {
+          lassign $point px py
+          dict set aps [list [expr {$px + $x0}] [expr {$py + $y0}]] 1
+        }
+      }
+      set orient [$inst getOrient]
+      set width [$master getWidth]
+      set height [$master getHeight]
+      set shapes {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL"} continue
+          lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] xl yl xh yh
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $yh}] [expr {$height - $yl}]] yl yh
+          }
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $xh}] [expr {$width - $xl}]] xl xh
+          }
+          if {$orient ni {R0 MX MY R180}} {
+            error "ECO access points: [$inst getName] has orientation $orient"
+          }
+          lappend shapes [list [$layer getName] [expr {$xl + $x0}] [expr {$yl + $y0}] \
+            [expr {$xh + $x0}] [expr {$yh + $y0}]]
+        }
+      }
+      lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] $aps $shapes]
+    }
+    foreach pin $pins {
+      lassign $pin pin_name aps shapes
+      foreach point $points {
+        lassign $point x y layer
+        foreach shape $shapes {
+          lassign $shape shape_layer xl yl xh yh
+          if {$shape_layer eq $layer && $x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+            incr contacts
+            if {![dict exists $aps [list $x $y]]} {
+              dict lappend off [$net getName] "$pin_name ($x $y $layer)"
+            }
+            break
+          }
+        }
+      }
+    }
+  }
+  puts "ECO access points: [dict size $off] nets meet a pin away from its access points, of $contacts contacts"
+  dict for {name where} $off {
+    puts "ECO off access point: $name at [lsort -unique $where]"
+  }
+  return [dict keys $off]
+}
