@@ -247,7 +247,7 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 TOP_ECO_THREADS ?= 12
 TOP_ECO_ROUTE_PASSES ?= 12
 # How the ECO route holds the nets it does not route: plain or special (flow/top_eco_route.tcl)
-TOP_ECO_ROUTE_HELD ?= plain
+TOP_ECO_ROUTE_HELD ?= special
 TOP_ECO_PORT_HOLD_CELLS ?= 4
 # Hold margin of the repair on global-route parasitics, in ps (flow/top_eco.tcl)
 TOP_ECO_HOLD_MARGIN ?= 20

@@ -3,20 +3,23 @@
 # database that the repairs left (5_1_grt.odb). The result is a scratch database
 # (5_2_route_scratch.odb), from which flow/top_eco_apply.tcl copies the wires of the nets listed in
 # eco_routed.txt. TOP_ECO_ROUTE_HELD says how every other net is held:
-# - plain (the default): each keeps its wire as a plain routed net without guides, so the router
-#   checks the ECO's wires against it with every rule and may rip it up and route it again where a
-#   marker needs it; every net is then copied back. Its passes follow the base's own detailed
-#   routing (999 markers after the fourth, against the base's 934). A held net whose wire meets a
-#   pin away from every access point of that pin loses its wire first and is routed with the ECO's
-#   nets: on top-eco-10's repairs the router stopped in its fifth pass with DRT-1231 on such a pin,
-#   the SE pin of a flop whose net it had not been asked to route (top-eco-12 and route-trace-1 in
+# - plain: each keeps its wire as a plain routed net without guides, so the router checks the
+#   ECO's wires against it with every rule and may rip it up and route it again where a marker
+#   needs it; every net is then copied back. A held net whose wire meets a pin away from every
+#   access point of that pin loses its wire first and is routed with the ECO's nets: on
+#   top-eco-10's repairs the router stopped in its fifth pass with DRT-1231 on such a pin, the SE
+#   pin of a flop whose net it had not been asked to route (top-eco-12 and route-trace-1 in
 #   runs/runs.rst). The router raises that error where a net's wire reaches a pin inside a
-#   worker's box that holds none of the pin's access points.
-# - special: each keeps its wire as special wires of the same shapes and becomes a special net,
-#   which the router neither reroutes nor reaches through for pin access. The router's checker
-#   skips corner spacing and most end-of-line rules against special wires, so the ECO's wires
-#   break them unseen (drc-trace-1 in runs/runs.rst: 544 of top-eco-10's 610 sign-off markers
-#   touch ECO nets, where the router reported 40).
+#   worker's box that holds none of the pin's access points. With those wires taken off, the
+#   router ran all thirteen passes (top-eco-13): its first four followed the base's own routing,
+#   and it then stayed near 940 markers, 853 of them touching clock nets, most against the supply
+#   rails on M1 and M2. Without its layers named it put 13 nets on M8 and M9; the layers are named
+#   now, and that has not yet been run.
+# - special (the default): each keeps its wire as special wires of the same shapes and becomes a
+#   special net, which the router neither reroutes nor reaches through for pin access. The
+#   router's checker skips corner spacing and most end-of-line rules against special wires, so
+#   the ECO's wires break them unseen (drc-trace-1 in runs/runs.rst: 544 of top-eco-10's 610
+#   sign-off markers touch ECO nets, where the router reported 40).
 # The router's own incremental mode on the database reroutes the whole top (50 min a pass on
 # fourteen threads, top-eco-2 to top-eco-4 in runs/runs.rst) and stops with DRT-1231 on pins of
 # nets that were not changed.
@@ -52,7 +55,14 @@ set held_mode [expr {[info exists ::env(TOP_ECO_ROUTE_HELD)] ? $::env(TOP_ECO_RO
 if {$held_mode ni {plain special}} {
   error "TOP_ECO_ROUTE_HELD is $held_mode, not plain or special"
 }
+# In plain mode the router's layers are named for both pin access and routing: left to itself,
+# the router of top-eco-13 took the top metal as its own and put 13 nets on M8 and M9, which carry
+# power only (and on which the swaps step's global router then stopped). The special mode runs as
+# it ran for top-eco-10, which put no wire above M7, so that its result is rebuilt unchanged.
 set via_args {}
+if {$held_mode eq "plain"} {
+  set via_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+}
 foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
   if {[info exists ::env($var)] && $::env($var) ne ""} {
     lappend via_args $flag $::env($var)
