@@ -13,8 +13,8 @@
 #   worker's box that holds none of the pin's access points. With those wires taken off, the
 #   router ran all thirteen passes (top-eco-13): its first four followed the base's own routing,
 #   and it then stayed near 940 markers, 853 of them touching clock nets, most against the supply
-#   rails on M1 and M2. Without its layers named it put 13 nets on M8 and M9; the layers are named
-#   now, and that has not yet been run.
+#   rails on M1 and M2. Its pin access ran before the routing layers were set, and it put 13 nets
+#   on M8 and M9; the layers are now set first, which has been run up to the first pass only.
 # - special (the default): each keeps its wire as special wires of the same shapes and becomes a
 #   special net, which the router neither reroutes nor reaches through for pin access. The
 #   router's checker skips corner spacing and most end-of-line rules against special wires, so
@@ -55,14 +55,7 @@ set held_mode [expr {[info exists ::env(TOP_ECO_ROUTE_HELD)] ? $::env(TOP_ECO_RO
 if {$held_mode ni {plain special}} {
   error "TOP_ECO_ROUTE_HELD is $held_mode, not plain or special"
 }
-# In plain mode the router's layers are named for both pin access and routing: left to itself,
-# the router of top-eco-13 took the top metal as its own and put 13 nets on M8 and M9, which carry
-# power only (and on which the swaps step's global router then stopped). The special mode runs as
-# it ran for top-eco-10, which put no wire above M7, so that its result is rebuilt unchanged.
 set via_args {}
-if {$held_mode eq "plain"} {
-  set via_args [list -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
-}
 foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer} {
   if {[info exists ::env($var)] && $::env($var) ne ""} {
     lappend via_args $flag $::env($var)
@@ -73,7 +66,12 @@ foreach {var flag} {VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer VIA_IN_PIN_MAX
 # DRT-1231 where a worker's box holds such a point and none of the pin's access points (25 nets on
 # top-eco-10's repairs, among them the SE pin on which top-eco-12 stopped; route-trace-1 in
 # runs/runs.rst). The router computes the same access points again, from the same design.
+# The routing layers are set before pin_access: the router keeps the layers that it reads there,
+# and top-eco-13, whose pin access ran before the platform's set_routing_layers, put 13 of the
+# nets that it routed on M8 and M9, which carry power only (and on which the swaps step's global
+# router then stopped). The router refuses its own layer options (DRT-0511).
 if {$held_mode eq "plain"} {
+  source $::env(FASTROUTE_TCL)
   pin_access {*}$via_args
   set removed 0
   foreach name [eco_off_access_nets $block $eco_nets] {

@@ -31,8 +31,11 @@ sign-off:
   (drc-trace-1). Routing the changed nets against plain held nets, which the router checks with
   every rule, stopped with DRT-1231 in its fifth pass (top-eco-12). The route script now takes
   the wires off the 25 held nets that meet a pin away from its access points (route-trace-1), and
-  the router then ran all its passes (top-eco-13), but it put 13 nets on M8 and M9, where no
-  layers were named to it, and the swaps step stopped on them; that trial was not taken;
+  the router then ran all its passes (top-eco-13). Sign-off's routing check on that result, before
+  the swaps, found 103 rule markers and 60 shorts, no corner spacing among them. But the router
+  had put 13 nets on M8 and M9, since its pin access ran before the routing layers were set, and
+  the swaps step stopped on them, so that trial was not taken. The layers are now set first, and
+  the full run is still to be made;
 - the DRC deck finds 345 signal markers, most of them corner spacing on M3;
 - the static drop is 0.84% (VDD) and 0.94% (VSS) against 1.6%, and the scan shift passes
   through all 20 chains;
@@ -175,7 +178,7 @@ Verilator, Icarus Verilog, Python 3 and, for `make model` only, rumur (Debian pa
 | `make tile-gds`, `make top-gds` | a level to GDS (the top builds the tile and its views first) |
 | `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make -f flow/flow.mk DESIGN=dpa_tile flow-eco` | the tile's timing ECO on its routed database (part of `make tile-gds`) |
-| `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-hold` | the first step of the top's ECO on its routed database (`flow/top_eco.tcl` in route mode, part of `make top-gds`): design rules, hold buffers and the late port registers' clock leaves; the changed nets are routed alone with every other wire held as special wires (`flow/top_eco_route.tcl`) and copied into a fresh copy (`flow/top_eco_apply.tcl`), kept as the variant `hold`; `TOP_ECO_ROUTE_HELD=plain` holds the other nets as plain nets without guides, which the router checks with every rule, after taking the wires off held nets that meet a pin away from its access points (top-eco-12 stopped with DRT-1231 without that step; top-eco-13 ran through, and its router's layers are named since) |
+| `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-hold` | the first step of the top's ECO on its routed database (`flow/top_eco.tcl` in route mode, part of `make top-gds`): design rules, hold buffers and the late port registers' clock leaves; the changed nets are routed alone with every other wire held as special wires (`flow/top_eco_route.tcl`) and copied into a fresh copy (`flow/top_eco_apply.tcl`), kept as the variant `hold`; `TOP_ECO_ROUTE_HELD=plain` holds the other nets as plain nets without guides, which the router checks with every rule, after taking the wires off held nets that meet a pin away from its access points (top-eco-12 stopped with DRT-1231 without that step; top-eco-13 ran through; its routing layers are set before pin access since) |
 | `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco` | the second step (part of `make top-gds`): flavour swaps of the setup paths and of the drivers of pins over the slew limit on the extracted variant `hold`, made on a fresh copy by `flow/top_eco_apply.tcl`, kept as the variant `eco`; both steps give the grid's V6 arrays the deck's cut spacing (`flow/top_pdn_vias.tcl`) and M8 its pairs midway (`flow/top_pdn_m8.tcl`) |
 | `make equiv-sequencer` | the proof that the sequencer after freeze equals the frozen one with the drain test's hold term (`equiv-sequencer-bad` must fail) |
 | `make own-checks`, `make scan-shift` | the project's own checks on the routed levels |
