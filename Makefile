@@ -28,7 +28,8 @@ test ci:
 
 # HAND-OFF VIEWS
 # Both levels from the checkout to GDS, the tile first with its views, which the top reads. The
-# hand-off folder build/views gets GDS, LEF, Liberty per corner, netlist, SPEF and SDC of each.
+# hand-off folder build/views gets GDS, LEF, Liberty per corner, netlist, SPEF and the SDC of each
+# mode (func and shift) of each.
 TILE_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk DESIGN=dpa_tile
 TOP_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk DESIGN=rufiji_dpa
 VIEWS := build/views
@@ -52,7 +53,8 @@ views: tile-views top-views
 	mkdir -p $(VIEWS)
 	cp build/flow/dpa_tile/views/dpa_tile.lef build/flow/dpa_tile/views/dpa_tile_*.lib $(VIEWS)/
 	cp build/flow/dpa_tile/views/dpa_tile.v build/flow/dpa_tile/views/dpa_tile.spef $(VIEWS)/
-	cp build/flow/dpa_tile/views/dpa_tile.sdc build/flow/dpa_tile/results/asap7/dpa_tile/eco/6_final.gds $(VIEWS)/
+	cp build/flow/dpa_tile/views/dpa_tile.func.sdc build/flow/dpa_tile/views/dpa_tile.shift.sdc $(VIEWS)/
+	cp build/flow/dpa_tile/results/asap7/dpa_tile/eco/6_final.gds $(VIEWS)/
 	mv $(VIEWS)/6_final.gds $(VIEWS)/dpa_tile.gds
 	cp build/flow/rufiji_dpa/views/* $(VIEWS)/
 	ls -l $(VIEWS)

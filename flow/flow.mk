@@ -119,7 +119,9 @@ flow-abstract:
 update_views = for view in $(1)/*; do cmp -s $$view $(2)/$$(basename $$view) || cp $$view $(2)/; done; rm -rf $(1)
 
 # Hand-off views of the routed tile after its timing ECO, for the top and for integration: LEF,
-# one Liberty view a corner, netlist and SPEF in build/flow/dpa_tile/views
+# one Liberty view a corner, netlist, SPEF and the signed-off SDC of each mode in
+# build/flow/dpa_tile/views. The flow's own 6_final.sdc is not handed off, since the post-CTS hook
+# lifts the func mode's case analysis on scan_en for hold repair.
 VIEWS_DIR = $(FLOW_WORK)/views
 .PHONY: flow-views
 flow-views:
@@ -130,11 +132,11 @@ flow-views:
 	    CORNERS=$$corner VIEWS_DIR=$(VIEWS_DIR)/new RUN_LOG_NAME_STEM=views_$$corner || exit 1; done
 	cp $(ECO_RESULTS)/6_final.v $(VIEWS_DIR)/new/dpa_tile.v
 	cp $(ECO_RESULTS)/6_final.spef $(VIEWS_DIR)/new/dpa_tile.spef
-	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS_DIR)/new/dpa_tile.sdc
+	for mode in func shift; do cp $(PROJECT_DIR)/constraints/dpa_tile.$$mode.sdc $(VIEWS_DIR)/new/; done
 	$(call update_views,$(VIEWS_DIR)/new,$(VIEWS_DIR))
 
 # Hand-off views of the routed top after its ECO: LEF, one Liberty view a corner, netlist, SPEF and
-# SDC
+# the signed-off SDC of each mode
 TOP_VIEWS_DIR = $(FLOW_WORK)/views
 .PHONY: flow-top-views
 flow-top-views:
@@ -145,7 +147,7 @@ flow-top-views:
 	    VIEWS_DIR=$(TOP_VIEWS_DIR)/new RUN_LOG_NAME_STEM=views_$$corner || exit 1; done
 	cp $(TOP_ECO_RESULTS)/6_final.v $(TOP_VIEWS_DIR)/new/rufiji_dpa.v
 	cp $(TOP_ECO_RESULTS)/6_final.spef $(TOP_VIEWS_DIR)/new/rufiji_dpa.spef
-	cp $(TOP_ECO_RESULTS)/6_final.sdc $(TOP_VIEWS_DIR)/new/rufiji_dpa.sdc
+	for mode in func shift; do cp $(PROJECT_DIR)/constraints/rufiji_dpa.$$mode.sdc $(TOP_VIEWS_DIR)/new/; done
 	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_VIEWS_DIR)/new/rufiji_dpa.gds
 	$(call update_views,$(TOP_VIEWS_DIR)/new,$(TOP_VIEWS_DIR))
 

@@ -176,7 +176,7 @@ Verilator, Icarus Verilog, Python 3 and, for `make model` only, rumur (Debian pa
 | `make model` | both Murphi models (outside CI) |
 | `make -f flow/flow.mk DESIGN=dpa_tile flow-place` | the tile through placement |
 | `make tile-gds`, `make top-gds` | a level to GDS (the top builds the tile and its views first) |
-| `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
+| `make views` | hand-off views of both levels in `build/views`: GDS, LEF, Liberty per corner, netlist, SPEF, and the constraints that sign-off timed, one SDC per mode (`NAME.func.sdc`, `NAME.shift.sdc`, copied from `constraints/`) |
 | `make -f flow/flow.mk DESIGN=dpa_tile flow-eco` | the tile's timing ECO on its routed database (part of `make tile-gds`) |
 | `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-hold` | the first step of the top's ECO on its routed database (`flow/top_eco.tcl` in route mode, part of `make top-gds`): design rules, hold buffers and the late port registers' clock leaves; the changed nets are routed alone with every other wire held as special wires (`flow/top_eco_route.tcl`) and copied into a fresh copy (`flow/top_eco_apply.tcl`), kept as the variant `hold`; `TOP_ECO_ROUTE_HELD=plain` holds the other nets as plain nets without guides, which the router checks with every rule, after taking the wires off held nets that meet a pin away from its access points (top-eco-12 stopped with DRT-1231 without that step; top-eco-13 ran through; its routing layers are set before pin access since) |
 | `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco` | the second step (part of `make top-gds`): flavour swaps of the setup paths and of the drivers of pins over the slew limit on the extracted variant `hold`, made on a fresh copy by `flow/top_eco_apply.tcl`, kept as the variant `eco`; both steps give the grid's V6 arrays the deck's cut spacing (`flow/top_pdn_vias.tcl`) and M8 its pairs midway (`flow/top_pdn_m8.tcl`) |
