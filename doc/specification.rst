@@ -98,14 +98,19 @@ while the current one runs.
   takes no beat, gives no output and leaves an open block open.
 * Before the first beat of every job the array drains, which means that every
   beat taken has been verified in every tile and its results have reached the
-  quantizer. The tiles' job configuration (``cfg_*``) changes only while they
-  are idle, so no replay crosses a job boundary and no replay reads weights
+  quantizer. The tiles' job configuration (``cfg_ref_exp``) changes only while
+  they are idle, so no replay crosses a job boundary and no replay reads weights
   written after its beat.
 
 192 MACs a cycle hold within a RUN job with ``res_ready`` high. A dot product
-longer than 32 elements uses ``carry`` and a LOAD between RUN jobs, and then
-runs at the rate that weight loading allows (a 256-element product runs near 7
-MACs a cycle).
+longer than 32 elements uses ``carry`` and a LOAD between RUN jobs. A
+256-element product (eight LOAD jobs, each followed by a one-block RUN job, all
+but the last with ``carry``) runs at about 3 MACs a cycle when each ``JOB`` is
+written as soon as ``STATUS`` shows the queue free. It is bounded by the drain
+before each job and by the register port's access time, because the next LOAD
+can be queued only once the short RUN before it is active. The drain alone (18
+to 35 cycles after a LOAD, about 25 after a RUN) bounds it near 5.5 MACs a
+cycle.
 
 Arithmetic
 ----------
@@ -122,7 +127,8 @@ quantizer then packs 32 results with a shared exponent.
 Since ea and ew are both biased by 127, the value that a beat adds to the
 readout is P x 2^(ea + ew - 254) exactly, whatever E is, as long as nothing
 saturates and nothing is dropped by a right shift. E only sets where the 48-bit
-window sits.
+window sits. The open accumulators are not rescaled, so every job that adds to
+one block must have the same ``ref_exp``.
 
 .. list-table:: Widths and ranges
    :header-rows: 1
