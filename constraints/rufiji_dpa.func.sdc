@@ -65,7 +65,8 @@ set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]
 
 # RESETS
-# Both resets are asserted asynchronously into their reset synchronizers, so the paths from the
+# Both resets are asserted asynchronously into their reset synchronizers, rst_n into one in each
+# domain, so that the register front end sees a core reset at once. The paths from the
 # pins keep a bound of one core period and no hold check. Their delays count from the clock edge
 # and not from the mean arrival, because the bound ignores clock latency and the tree would
 # otherwise count twice.

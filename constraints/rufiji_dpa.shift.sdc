@@ -53,7 +53,8 @@ set_output_delay {*}$register_port -max 3000 [get_ports {scan_out[19]}]
 set_output_delay {*}$register_port -min 0 [get_ports {scan_out[19]}]
 
 # RESETS
-# Both resets are asserted asynchronously into their reset synchronizers, so the paths from the
+# Both resets are asserted asynchronously into their reset synchronizers, rst_n into one in each
+# domain, so that the register front end sees a core reset at once. The paths from the
 # pins keep a bound of one shift period and no hold check. Their delays count from the clock edge
 # and not from the mean arrival, because the bound ignores clock latency.
 set_input_delay -clock clk -max 3000 [get_ports rst_n]

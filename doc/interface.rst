@@ -147,9 +147,10 @@ error is pending. It is low during reset and rises no earlier than the fourth
 rising edge of ``clk`` after ``rst_n`` is released.
 
 A beat with a parity error at ``op_par`` is taken, logged with kind
-``PORT_PARITY`` and makes the array fatal. It is not forwarded to the tiles.
-Where a tile has already turned fatal, the hold keeps such a beat in the input
-register, and only the tile's error is logged.
+``PORT_PARITY`` and makes the array fatal. It is not forwarded to the tiles,
+and at most one more beat is taken after it. Where a tile has already turned
+fatal, the hold keeps such a beat in the input register, and only the tile's
+error is logged.
 
 Jobs
 ----
@@ -167,8 +168,9 @@ one active and one queued job.
   elements with word w of its own weights. Each beat carries its own exponent.
 * A RUN job with ``carry`` set does not read out its last block. Its
   accumulators stay open, and the first block of the next RUN job adds to them
-  instead of starting from zero. A LOAD job may run in between. The result of
-  the continued block is taken at the ``ref_exp`` of the job that reads it out.
+  instead of starting from zero. A LOAD job may run in between. The open
+  accumulators are not rescaled, so every job that adds to one block must have
+  the same ``ref_exp``.
 * A RUN job reads out R = B - carry blocks. Result r = 24b + 3t + l is the sum
   of block b for tile t and lane l, for b < R. Output block k holds results 32k
   to 32k + 31, element j being result 32k + j. A job gives ceil(24R / 32)
@@ -178,7 +180,8 @@ one active and one queued job.
 * A RUN job with B = 0 takes no beat and gives no output.
 * Before the first beat of every job the array drains: every beat taken has
   been verified in every tile and its results have reached the quantizer.
-  ``op_ready`` is low meanwhile.
+  ``op_ready`` is low meanwhile. A beat with a parity error at ``op_par``
+  counts as drained.
 
 Arithmetic
 ----------
@@ -247,7 +250,8 @@ a side effect.
      - ``ERR``
      - W1C
      - 0
-     - [0] checked error seen, [1] fatal, [2] job overrun, [3] saturation seen
+     - [0] an error of any kind was logged, [1] fatal, [2] job overrun, [3]
+       saturation seen
    * - 0x04
      - ``ERR_FIRST``
      - RO
@@ -282,18 +286,20 @@ a side effect.
 Writing ``JOB`` queues the written job. Where a job is already queued the write
 is dropped and ``ERR`` bit 2 is set. The queued job becomes active when no job
 is active, and its first beat is taken after the array has drained. Reading
-``JOB`` returns the last value written. ``STATUS`` bit 0 is high from the moment
-a job becomes active until it has drained, bit 1 while a job waits in the
-queue. A job is completed, and ``JOBS_DONE`` counts it, when it has drained. Its
-output blocks may still be in the quantizer or the output FIFO.
+``JOB`` returns the last value written, also a write that was dropped.
+``STATUS`` bit 0 is high from the moment a job becomes active until it has
+drained, bit 1 while a job waits in the queue. A job is completed, and
+``JOBS_DONE`` counts it, when it has drained. Its output blocks may still be in
+the quantizer or the output FIFO.
 
 ``RPL_COUNT`` counts every error a tile reports: each failed verdict, and each
 fatal cause. Injection site 14 therefore counts twice, once for the forced
 failure and once for the parity error on reissue.
 
 Writing 1 to ``ERR`` bit 0 also clears ``ERR_FIRST`` and ``ERR_LAST``. An error
-logged in the same cycle as such a write is kept. Where several tiles report in
-one cycle, the lower tile number is taken as the earlier error.
+logged in the same cycle as such a write is kept. Writing 1 to bit 1 clears it,
+while ``STATUS`` bit 2 (fatal) stays set. Where several tiles report in one
+cycle, the lower tile number is taken as the earlier error.
 
 ``INJECT`` corrupts one site of one lane of one tile. With ``persistent`` low,
 the next RUN beat broadcast to the tile after ``arm`` was written carries the
@@ -301,7 +307,8 @@ fault, and ``arm`` then clears itself. A replay of that beat runs clean. With
 ``persistent`` high, every RUN beat carries the fault while ``arm`` is set,
 replays included, so the tile reaches its replay limit and turns fatal. A write
 to ``INJECT`` while a replay runs takes effect on the first beat broadcast
-after the hold ends.
+after the hold ends. A lane of ``LANES`` or above makes no fault at sites 0 to
+13. Sites 14 and 15 ignore the lane.
 
 .. list-table::
    :header-rows: 1
@@ -338,13 +345,17 @@ after the hold ends.
      - ``WEIGHT_PARITY``, fatal
    * - 14
      - one stored bit of the beat's replay-buffer entry inverted, and its verdict failed
-     - ``REPLAY_PARITY`` on reissue, fatal
+     - forced failure logged as ``REPLAY_PARITY`` on lane 0, then
+       ``REPLAY_PARITY`` on reissue, fatal
    * - 15
      - bit 0 of ``bc_data`` inverted at the tile's port register
      - ``PORT_PARITY``, fatal
 
 Error kinds, as logged in ``ERR_FIRST`` and ``ERR_LAST``. Where several checks
 fail on one beat, the lowest kind and the lowest lane are logged.
+``PORT_PARITY``, ``SIDEBAND`` and ``REPLAY_PARITY`` are logged with lane 0, and
+``REPLAY_LIMIT`` with the failing lane. A parity error at ``op_par`` is logged
+with tile 0 and lane 0 and is not counted in ``RPL_COUNT``.
 
 .. list-table::
    :header-rows: 1
@@ -400,7 +411,8 @@ fail on one beat, the lowest kind and the lowest lane are logged.
      - fatal
    * - 12
      - ``REPLAY_LIMIT``
-     - third consecutive failure of one beat
+     - third consecutive failure of one beat, reported in place of the check's
+       kind
      - fatal
    * - 13
      - ``SIDEBAND``
@@ -419,8 +431,9 @@ The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 stable, waits for ``reg_ack``, drops ``reg_req`` and waits for ``reg_ack`` to
 fall before the next access. ``reg_rdata`` is valid while ``reg_ack`` is high.
 Inside, the front end passes the access to the core over a level handshake of
-its own, which completes independently of ``reg_req``. An access takes about
-three ``reg_clk`` cycles and four ``clk`` cycles.
+its own, which completes independently of ``reg_req``. An access takes 30 ns
+(six ``reg_clk`` cycles) from the rise of ``reg_req`` to the rise of
+``reg_ack``, and about 40 ns for the whole four-phase sequence.
 
 Resets
 ------
@@ -446,7 +459,8 @@ Resets
      - The front end returns to idle and ``reg_ack`` falls. The core is not
        affected. An access in progress is performed once with its own
        address and data, or not at all. ``reg_rdata`` keeps its value. Requests
-       are ignored until the reset ends.
+       are ignored until the reset ends, and a request still high then is
+       performed.
 
 An access may start in the first ``reg_clk`` cycle after ``reg_rst_n`` is
 released, and an operand beat can be taken from the first cycle in which
@@ -543,12 +557,19 @@ comes from a register.
 The tile registers ``rst`` before it uses it, so the tile enters and leaves
 reset one edge after ``rst``. Its outputs take their reset values at the second
 edge after ``rst`` rises, and a beat can be captured from the second edge after
-``rst`` falls.
+``rst`` falls. The first RUN beat after ``rst`` has ``bc_first`` high.
 
-``cfg_*`` change only while every tile is idle. The weight buffer has no
-reset, so a RUN job before the first LOAD after reset gives undefined results. ``rs_valid`` is high for one
-unfrozen cycle per result. Within a block the results leave in lane order, and
-blocks leave in order, so the notch numbers them.
+The tile registers ``cfg_*`` on the ungated ``clk``. They must be stable from
+at least two ``clk`` edges before the edge at which the port register takes the
+first beat that uses them, and frozen edges count. The notch registers the
+``INJECT`` fields one edge after the write, and the mark on ``bc_inject``
+follows one edge later, so ``INJECT`` may be written at any time, also during a
+freeze.
+
+The weight buffer has no reset, so a RUN job before the first LOAD after reset
+gives undefined results. ``rs_valid`` is high for one unfrozen cycle per
+result. Within a block the results leave in lane order, and blocks leave in
+order, so the notch numbers them.
 
 Hold and freeze
 ---------------
@@ -566,7 +587,8 @@ A parity error of beat n at the tile port, in the sideband or in the weight
 buffer raises ``fatal``, ``rpl_req`` and ``err_valid`` at edge 2. A replay-buffer
 parity error raises them at the second edge after its entry is read for
 reissue. Where another beat's verdict fails at edge 1, that failure is reported
-on its own at edge 1, so the tile reports twice.
+on its own at edge 1, so the tile reports twice. A tile reports nothing after
+its fatal error, not even the verdicts of beats already in its pipeline.
 
 The quantizer raises a freeze when a result that can reach it before the freeze
 takes effect would belong to an output block that has no buffer. The freeze

@@ -53,7 +53,12 @@ module dpa_reg_file #(
   logic request;
   logic perform;
 
-  dpa_sync u_sync_req (
+  // core_ack is high in reset and stays high until core_req is seen low, so
+  // the core never performs on a core_req that was high across its reset; the
+  // front end issues such an access again.
+  dpa_sync #(
+    .RESET_VALUE (1'b1)
+  ) u_sync_req (
     .clk      (clk),
     .rst      (rst),
     .async_in (core_req),
@@ -64,7 +69,7 @@ module dpa_reg_file #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      core_ack <= 1'b0;
+      core_ack <= 1'b1;
     end else if (perform) begin
       core_ack <= 1'b1;
     end else if (!request) begin

@@ -3,6 +3,7 @@ module dpa_reg_front (
   input  logic        reg_clk,
   input  logic        reg_rst,
   input  logic        reg_rst_sync_n,     // reset synchronizer output, low from the pin's assertion
+  input  logic        core_live,          // rst_n through a reset synchronizer in reg_clk, low from the pin's assertion
 
   // host port
   input  logic        reg_req,
@@ -24,13 +25,18 @@ module dpa_reg_front (
   typedef enum logic [1:0] {
     IDLE,
     ACCESS,
+    RETRY,
     DONE
   } state_t;
 
-  state_t state;
-  logic   request;
-  logic   ack_seen;
-  logic   acknowledge;
+  state_t     state;
+  logic       request;
+  logic       ack_seen;
+  logic       acknowledge;
+  logic       spoiled;
+  logic [1:0] settle;
+  logic       core_ready;
+  logic       issue;
 
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
@@ -51,9 +57,39 @@ module dpa_reg_front (
     .sync_out (ack_seen)
   );
 
+  // CORE RESET
+  // core_live falls as rst_n falls and stays low for at least two edges. The
+  // core holds core_ack high from its reset until it has seen core_req low, and
+  // performs only on a core_req that rises after that. settle counts the edges
+  // since core_live was last low: after three, ack_seen shows core_ack from
+  // after any earlier reset, so ack_seen low means that the core is out of
+  // reset and takes the next rise of core_req as a new access.
+  // spoiled is set when core_live is low while an access is in flight, and the
+  // front end then drops core_req, waits for the core and issues the held
+  // access again, so that the core performs it once, on its reset state. The
+  // core leaves reset within about four clk cycles of rst_n rising, well
+  // before core_live rises, as long as reg_clk is the slower clock.
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      settle  <= '0;
+      spoiled <= 1'b0;
+    end else begin
+      settle  <= !core_live ? 2'd0 : (settle == 2'd3) ? 2'd3 : settle + 2'd1;
+      spoiled <= ~core_live | (spoiled & (state == ACCESS));
+    end
+  end
+
+  assign core_ready = (settle == 2'd3) & ~ack_seen;
+  assign issue      = (state == IDLE) & request & core_ready;
+
   // HANDSHAKE
-  // core_req falls as soon as the core acknowledges, so the core never sees an
-  // access twice, whatever reg_req or rst_n do afterwards.
+  // core_req and acknowledge each decide alone against a core reset: both
+  // sample core_live directly and have a full cycle to settle before anything
+  // reads them. core_req does not rise once rst_n has fallen, since the core
+  // could leave a short reset before the front end sees it and take that rise
+  // as a new access. reg_ack does not rise once rst_n has fallen. core_req
+  // falls on the edge after acknowledge, so the core never sees an access
+  // twice, whatever reg_req or rst_n do afterwards.
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       state       <= IDLE;
@@ -62,16 +98,27 @@ module dpa_reg_front (
     end else begin
       case (state)
         IDLE: begin
-          if (request & ~ack_seen) begin
+          if (issue) begin
             state    <= ACCESS;
-            core_req <= 1'b1;
+            core_req <= core_live;
           end
         end
         ACCESS: begin
-          if (ack_seen) begin
-            state       <= DONE;
-            core_req    <= 1'b0;
-            acknowledge <= 1'b1;
+          if (acknowledge) begin
+            state    <= DONE;
+            core_req <= 1'b0;
+          end else begin
+            acknowledge <= ack_seen & core_live & core_req & ~spoiled;
+            if (spoiled | ~core_req) begin
+              state    <= RETRY;
+              core_req <= 1'b0;
+            end
+          end
+        end
+        RETRY: begin
+          if (core_ready) begin
+            state    <= ACCESS;
+            core_req <= core_live;
           end
         end
         default: begin
@@ -85,17 +132,21 @@ module dpa_reg_front (
   end
 
   // HELD ACCESS AND READ DATA
-  // No reset, so a reset of either side never changes an access in flight.
+  // No reset, so a reset of either side never changes an access in flight. A
+  // reissue sends the held access unchanged.
   always_ff @(posedge reg_clk) begin
-    if (state == IDLE && request && !ack_seen) begin
+    if (issue) begin
       held_we    <= reg_we;
       held_addr  <= reg_addr;
       held_wdata <= reg_wdata;
     end
   end
 
+  // core_rdata is stable whenever ack_seen is high in ACCESS: the core writes it
+  // only when it performs, and it cannot perform again before core_req has
+  // fallen and risen. The last load is on the edge that sets acknowledge.
   always_ff @(posedge reg_clk) begin
-    if (state == ACCESS && ack_seen) begin
+    if (state == ACCESS && ack_seen && !acknowledge) begin
       reg_rdata <= core_rdata;
     end
   end

@@ -64,12 +64,14 @@ module dpa_tile
   );
 
   // JOB CONFIGURATION
+  // On the ungated clock, so that cfg_* written during a freeze are taken
+  // before the first beat that the freeze releases.
   logic [8:0] ref_exp;
   logic [3:0] inj_site;
   logic [1:0] inj_lane;
   logic       inj_persist;
 
-  always_ff @(posedge tile_clk) begin
+  always_ff @(posedge clk) begin
     ref_exp     <= cfg_ref_exp;
     inj_site    <= cfg_inj_site;
     inj_lane    <= cfg_inj_lane;

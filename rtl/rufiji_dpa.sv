@@ -57,6 +57,16 @@ module rufiji_dpa (
     .rst_n_out (reg_rst_sync_n)
   );
 
+  // The core reset in reg_clk, so that the register front end learns of it
+  // before it can acknowledge an access that the reset undoes.
+  logic core_live;
+
+  dpa_reset_sync u_core_rst_reg_sync (
+    .clk       (reg_clk),
+    .rst_n_in  (rst_n),
+    .rst_n_out (core_live)
+  );
+
   // The core reset is held one edge past the synchronizer's release. Each tile
   // registers its reset once more, so the top must not sample a tile's outputs
   // before their first reset edge, even after the shortest rst_n pulse.
@@ -1156,6 +1166,7 @@ module rufiji_dpa (
     .reg_clk        (reg_clk),
     .reg_rst        (reg_rst),
     .reg_rst_sync_n (reg_rst_sync_n),
+    .core_live      (core_live),
     .reg_req        (reg_req),
     .reg_we         (reg_we),
     .reg_addr       (reg_addr),

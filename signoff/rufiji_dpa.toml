@@ -26,17 +26,17 @@ model = ["rtl/dpa_tile.sv"]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "each reset is asynchronous at its pin and released through a synchronizer of its own domain"
+reason = "each reset is asynchronous at its pin and released through a synchronizer of its own domain; rst_n also enters reg_clk through a synchronizer of its own (u_core_rst_reg_sync), whose output falls with the pin and tells the register front end of a core reset before it can acknowledge an access that the reset undid"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_front.core_req", "u_reg_file.core_ack"]
-reason = "level handshake of the register port, each level through a two-stage synchronizer"
+reason = "level handshake of the register port, each level through a two-stage synchronizer; core_ack is high in the core's reset and until core_req is seen low, and the core performs only on a core_req that rises after that"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_front.held_*", "u_reg_file.core_rdata"]
-reason = "address, write data and read data are held stable by the handshake while the other side samples them"
+reason = "address, write data and read data are held stable by the handshake while the other side samples them; the core writes core_rdata only when it performs, and cannot perform again until core_req has fallen and risen, so core_rdata is stable whenever the front end sees core_ack high while it holds core_req"
 
 [[inserted]]
 hold = { scan_en = 0, "u_tile_*/scan_in" = 0 }

@@ -100,6 +100,9 @@ module rufiji_dpa_tb;
   endfunction
 
   // CLOCKS
+  localparam real CLK_START_NS = 0.3;
+  localparam real REG_CLK_START_NS = 1.237;
+
   real period_ns;
   real clk_high_ns;
   real clk_low_ns;
@@ -110,7 +113,7 @@ module rufiji_dpa_tb;
     clk_high_ns = $floor(period_ns * 500.0) / 1000.0;
     clk_low_ns = period_ns - clk_high_ns;
     clk = 1'b0;
-    #(0.3);
+    #(CLK_START_NS);
     forever begin
       clk = 1'b1;
       #(clk_high_ns);
@@ -122,7 +125,7 @@ module rufiji_dpa_tb;
   // The register clock starts at an odd phase so that its edges walk across the core clock's.
   initial begin
     reg_clk = 1'b0;
-    #(1.237);
+    #(REG_CLK_START_NS);
     forever begin
       reg_clk = 1'b1;
       #(2.5);
@@ -2158,6 +2161,109 @@ module rufiji_dpa_tb;
     end
   endtask
 
+  // INJECT WRITTEN DURING A FREEZE
+  // The arm is written while res_ready low holds the array frozen, and the first RUN beat after the release must
+  // carry the new site. INJECT held another site with arm low before, and a tile that kept the old site shows
+  // that site's response instead. The steps after the release follow the state seen, fatal or not.
+  task automatic frozen_inject_case(input int previous, input int site, input int tile, input int lane);
+    localparam int BLOCKS = 60;
+    longint base;
+    longint start;
+    logic [31:0] status;
+    logic [31:0] err;
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] count;
+    int expected_count;
+    bit fatal_site;
+    string what;
+    what = $sformatf("site %0d armed during a freeze after site %0d, tile %0d lane %0d", site, previous, tile, lane);
+    fatal_site = site >= 13;
+    reg_write(ADDR_INJECT, inject_word(tile, lane, previous, 1'b0) & ~32'h1);
+    wait_cycles(50);
+    submit_load(125, 5, 0);
+    wait_drained(20000);
+
+    // freeze, then the arm
+    base = beats_taken;
+    ready_mode = READY_LOW;
+    valid_percent = 100;
+    submit_run(252, BLOCKS, 1'b0, 120, 10, 0);
+    wait_beats_or_blocked(base + 4 * BLOCKS, 200, 4000);
+    reg_read(ADDR_STATUS, status);
+    if (status != 32'h11) begin
+      fail($sformatf("%s: STATUS 0x%08h while the output is stalled", what, status));
+    end
+    arm_injection(tile, lane, site, 1'b0);
+    wait_cycles(30);
+    ready_mode = READY_HIGH;
+
+    // job drained or array fatal
+    start = cycle;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: STATUS stays 0x%08h", what, status));
+      end
+    end while (!status[2] && status[1:0] != 2'b00);
+    wait_cycles(100);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_ERR, err);
+    reg_read(ADDR_ERR_FIRST, first);
+    reg_read(ADDR_ERR_LAST, last);
+    reg_read(ADDR_RPL_COUNT + 8'(tile), count);
+    $display("fatal: %s: STATUS 0x%08h, ERR 0x%08h, ERR_FIRST 0x%08h, ERR_LAST 0x%08h, RPL_COUNT%0d %0d",
+             what, status, err, first, last, tile, count);
+    if (status[2] && !fatal_site) begin
+      fail($sformatf("%s: STATUS 0x%08h, fatal for a replayed site", what, status));
+    end
+    if (!status[2] && fatal_site) begin
+      fail($sformatf("%s: STATUS 0x%08h, no fatal state for a fatal site", what, status));
+    end
+    check_injection_spent(what);
+
+    // Site 14 logs its forced failure with the kind of its parity error, and both parity kinds go on lane 0.
+    check_log_entry(ADDR_ERR_FIRST, site, tile, site >= 14 ? 0 : lane, 1'b1, what);
+    check_log_entry(ADDR_ERR_LAST, site, tile, site >= 14 ? 0 : lane, 1'b1, what);
+
+    if (status[2]) begin
+      if (status[23:16] != 8'(1 << tile) || status[15:8] != 8'(1 << tile) || status[3:2] != 2'b11) begin
+        fail($sformatf("%s: STATUS 0x%08h after the fatal error", what, status));
+      end
+      if (!err[1]) begin
+        fail($sformatf("%s: ERR 0x%08h lacks the fatal bit", what, err));
+      end
+      expected_count = expected_rpl[tile] + (site == 14 ? 2 : 1);
+      if (count != 32'(expected_count)) begin
+        fail($sformatf("%s: RPL_COUNT%0d %0d, expected %0d", what, tile, count, expected_count));
+      end
+      core_reset(6);
+      wait_cycles(4);
+    end else begin
+      expected_rpl[tile]++;
+      wait_drained(20000);
+      check_replay_count(tile, what);
+      expect_register(ADDR_ERR, 32'h1, {what, ", ERR"});
+      expect_register(ADDR_STATUS, 32'd0, {what, ", STATUS after the job"});
+      clear_error_log(what);
+    end
+  endtask
+
+  // Every site after its predecessor, then pairs whose old and new sites have the most different responses.
+  task automatic frozen_inject_sweep();
+    int extra_previous [5] = '{0, 0, 9, 14, 15};
+    int extra_site [5] = '{15, 14, 14, 9, 9};
+    ready_mode = READY_HIGH;
+    for (int site = 0; site < 16; site++) begin
+      frozen_inject_case((site + 15) % 16, site, 3, 2);
+    end
+    foreach (extra_site[i]) begin
+      frozen_inject_case(extra_previous[i], extra_site[i], (4 + 3 * i) % TILES, i % LANES);
+    end
+    check_replay_counts("after the arms during a freeze");
+    $display("fatal: INJECT written during a freeze for every site, %0d output blocks matched", blocks_received);
+  endtask
+
   task automatic test_fatal();
     longint base;
     longint received;
@@ -2217,6 +2323,7 @@ module rufiji_dpa_tb;
       fatal_port_and_tile(distance);
     end
     recover("the fatal sweep");
+    frozen_inject_sweep();
     $display("fatal: 7 fatal cases recovered, every fatal cause on every tile and lane, %0d output blocks matched", blocks_received);
   endtask
 
@@ -2515,6 +2622,228 @@ module rufiji_dpa_tb;
     reg_busy = 1'b0;
   endtask
 
+  // ACCESS ACROSS A CORE RESET
+  // An access acknowledged before rst_n fell stays undone by the reset, and any other one is performed once on
+  // the reset state. Each trial samples reg_ack as rst_n falls, which is never on a clock edge, so that the
+  // sample cannot race the acknowledge.
+  localparam int ACROSS_JOB = 0;
+  localparam int ACROSS_INJECT_WRITE = 1;
+  localparam int ACROSS_INJECT_READ = 2;
+  localparam real ACROSS_FIRST_NS = 0.21;
+  localparam real ACROSS_LAST_NS = 38.0;
+
+  bit ack_watch;
+  bit ack_in_reset;
+
+  function automatic bit near_clock_edge();
+    real clk_phase;
+    real reg_phase;
+    clk_phase = $realtime - CLK_START_NS - period_ns * $floor(($realtime - CLK_START_NS) / period_ns);
+    reg_phase = $realtime - REG_CLK_START_NS - 2.5 * $floor(($realtime - REG_CLK_START_NS) / 2.5);
+    return clk_phase < 0.003 || clk_phase > period_ns - 0.003
+           || (clk_phase > clk_high_ns - 0.003 && clk_phase < clk_high_ns + 0.003)
+           || reg_phase < 0.003 || reg_phase > 2.497;
+  endfunction
+
+  // rst_n moves off any time step that holds a clock edge, where it would race the bench's own samples.
+  task automatic step_off_clock_edges();
+    while (near_clock_edge()) begin
+      #(0.007);
+    end
+  endtask
+
+  always @(posedge reg_ack) begin
+    if (ack_watch && !rst_n) begin
+      ack_in_reset = 1'b1;
+    end
+  end
+
+  task automatic access_across_reset(input int access, input real delay, input int low_cycles, input int index,
+                                     output bit acknowledged, output string problem);
+    string names [3] = '{"JOB write", "INJECT write", "INJECT read"};
+    logic [31:0] job_word;
+    logic [31:0] earlier;
+    logic [31:0] written;
+    logic [31:0] read_data;
+    logic [31:0] status;
+    logic [31:0] done;
+    logic [31:0] value;
+    longint base;
+    int waited;
+    string what;
+    problem = "";
+    job_word = run_job(250, 3, 1'b0);
+    earlier = inject_word(index % 8, index % 3, 1 + index % 15, index % 2) & ~32'h1;
+    written = inject_word((index + 3) % 8, (index + 1) % 3, 1 + (index + 7) % 15, 1'b0) & ~32'h1;
+
+    if (access != ACROSS_JOB) begin
+      reg_write(ADDR_INJECT, earlier);
+    end
+
+    // reg_req rises 1 ns after a reg_clk edge, as from a host register, so that the front end takes it on the
+    // next edge and not in a race with this one.
+    reg_busy = 1'b1;
+    @(posedge reg_clk);
+    #(1.0);
+    reg_we = access != ACROSS_INJECT_READ;
+    reg_addr = access == ACROSS_JOB ? ADDR_JOB : ADDR_INJECT;
+    case (access)
+      ACROSS_JOB: reg_wdata = job_word;
+      ACROSS_INJECT_WRITE: reg_wdata = written;
+      default: reg_wdata = 32'hFFFF_FFFF;
+    endcase
+    reg_req = 1'b1;
+    what = $sformatf("%s with reg_req at %0.3f ns, rst_n low %0.2f ns later for %0d cycles", names[access], $realtime,
+                     delay, low_cycles);
+
+    // reset between clock edges
+    #(delay);
+    step_off_clock_edges();
+    acknowledged = reg_ack;
+    read_data = reg_rdata;
+    ack_in_reset = 1'b0;
+    ack_watch = 1'b1;
+    rst_n = 1'b0;
+    flush_bench();
+    #(low_cycles * period_ns + 0.11);
+    step_off_clock_edges();
+    rst_n = 1'b1;
+    expected_rpl_clear();
+
+    // handshake end
+    if (acknowledged) begin
+      repeat (4) begin
+        @(posedge reg_clk);
+        if (!reg_ack) begin
+          fail($sformatf("%s: reg_ack fell after rst_n while reg_req was high", what));
+        end
+      end
+    end else begin
+      waited = 0;
+      while (!reg_ack) begin
+        @(posedge reg_clk);
+        waited++;
+        if (waited > REG_TIMEOUT) begin
+          fail($sformatf("%s: no reg_ack after rst_n", what));
+        end
+      end
+      read_data = reg_rdata;
+    end
+    raw_finish(what, 1);
+    ack_watch = 1'b0;
+    if (ack_in_reset) begin
+      problem = "reg_ack rose while rst_n was low, ";
+    end
+
+    // outcome
+    case (access)
+      ACROSS_JOB: begin
+        reg_read(ADDR_STATUS, status);
+        if (status == 32'h1) begin
+          base = beats_taken;
+          model_add_job(job_word);
+          for (int i = 0; i < 12; i++) begin
+            beat_queue.push_back(make_beat(random_data(0), 8'(random_range(120, 130))));
+          end
+          wait_beats(base + 12, 2000);
+          wait_status_idle(2000);
+        end
+        reg_read(ADDR_JOBS_DONE, done);
+        if (acknowledged ? status != 32'd0 || done != 32'd0 : status != 32'h1 || done != 32'd1) begin
+          problem = {problem, $sformatf("STATUS 0x%08h, then JOBS_DONE %0d", status, done)};
+        end
+      end
+      ACROSS_INJECT_WRITE: begin
+        reg_read(ADDR_INJECT, value);
+        if (value != (acknowledged ? 32'd0 : written)) begin
+          problem = {problem, $sformatf("INJECT 0x%08h, written 0x%08h over 0x%08h", value, written, earlier)};
+        end
+      end
+      default: begin
+        reg_read(ADDR_INJECT, value);
+        if (read_data != (acknowledged ? earlier : 32'd0) || value != 32'd0) begin
+          problem = {problem, $sformatf("read 0x%08h of 0x%08h, INJECT 0x%08h after", read_data, earlier, value)};
+        end
+      end
+    endcase
+    if (problem != "" && acknowledged) begin
+      problem = $sformatf("%s, reg_ack high at the fall: %s", what, problem);
+    end else if (problem != "") begin
+      problem = $sformatf("%s, reg_ack low at the fall: %s", what, problem);
+    end
+  endtask
+
+  // The fall walks in fine steps from reg_req to well past reg_ack, once with short and once with long resets.
+  // A JOB write is the one access whose second performance shows, so its short resets take the finest steps.
+  // res_ready stays low and the job outputs are never compared, because the weights of a RUN job that runs
+  // before any LOAD after rst_n are undefined.
+  task automatic reset_across_sweep();
+    string names [3] = '{"JOB write", "INJECT write", "INJECT read"};
+    string problem;
+    string first_problem;
+    bit acknowledged;
+    int wrong;
+    int trials;
+    int acknowledged_count;
+    int low_cycles;
+    int steps;
+    real step_ns;
+    real delay;
+    real last_low;
+    real first_high;
+    string lengths;
+    ready_mode = READY_LOW;
+    wrong = 0;
+    trials = 0;
+    for (int access = ACROSS_JOB; access <= ACROSS_INJECT_READ; access++) begin
+      for (int long_reset = 0; long_reset < 2; long_reset++) begin
+        acknowledged_count = 0;
+        last_low = -1.0;
+        first_high = -1.0;
+        step_ns = access == ACROSS_JOB && !long_reset ? 0.2 : 0.5;
+        steps = int'($floor((ACROSS_LAST_NS - ACROSS_FIRST_NS) / step_ns)) + 1;
+        for (int step = 0; step < steps; step++) begin
+          delay = ACROSS_FIRST_NS + step_ns * step;
+          low_cycles = long_reset ? 30 : (step % 3 == 2 ? 2 + (step / 3) % 5 : 1);
+          access_across_reset(access, delay, low_cycles, step, acknowledged, problem);
+          trials++;
+          if (acknowledged) begin
+            acknowledged_count++;
+            if (first_high < 0.0) begin
+              first_high = delay;
+            end
+          end else begin
+            last_low = delay;
+          end
+          if (problem != "") begin
+            $display("reset: %s", problem);
+            if (wrong == 0) begin
+              first_problem = problem;
+            end
+            wrong++;
+          end
+        end
+        if (long_reset) begin
+          lengths = "30 cycles";
+        end else begin
+          lengths = "1 to 6 cycles";
+        end
+        $display("reset: %s across rst_n of %s, reg_ack seen at the fall from %0.2f ns, not seen up to %0.2f ns",
+                 names[access], lengths, first_high, last_low);
+        if (acknowledged_count == 0 || acknowledged_count == steps) begin
+          fail($sformatf("%s across rst_n: the sweep stays on one side of reg_ack", names[access]));
+        end
+      end
+    end
+    core_reset(4);
+    ready_mode = READY_HIGH;
+    if (wrong != 0) begin
+      fail($sformatf("%0d of %0d accesses across rst_n went wrong, first: %s", wrong, trials, first_problem));
+    end else begin
+      $display("reset: %0d accesses with rst_n falling across them", trials);
+    end
+  endtask
+
   task automatic test_reset();
     logic [31:0] value;
     logic [31:0] previous_value;
@@ -2602,6 +2931,9 @@ module rufiji_dpa_tb;
     raw_finish("access acknowledged before rst_n", 1);
     expect_register(ADDR_STATUS, 32'd0, "the acknowledged write was repeated after rst_n");
     expect_register(ADDR_JOB, 32'd0, "JOB after rst_n that followed an acknowledged write");
+
+    // rst_n at every point of an access
+    reset_across_sweep();
 
     // reg_rst_n in mid-traffic
     base = beats_taken;
