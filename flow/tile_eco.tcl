@@ -6,6 +6,71 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $base/6_final.odb
 source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
+set db [ord::get_db]
+
+# CELLS BEFORE THE ECO
+array set master_before {}
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+}
+
+# CLOCK BRANCH SWAPS
+# The replay entries and the port register take the bc_* ports through a clock gate of their own
+# and two buffer levels below it, and on tile-route-6 they arrived up to 50.1 ps (the entries) and
+# 50.9 ps (the port register, once the entries were faster) after the tile's mean clock arrival at
+# SS, against 44.45 ps. The gates named by TILE_ECO_FAST_GATES and every buffer of their gated
+# branches take their SL flavour, and so do the buffers named by TILE_ECO_FAST_LEAVES. On
+# tile-route-7 those are the two that clock the configuration register, 45.5 ps late, and lane
+# 1's second stage joins the gates, since its widest leaves gave 62 ps of clock slew at TT against
+# 60 ps. The swaps come before the parasitics are read, so that the repairs below see the earlier
+# clock.
+proc eco_make_fast {inst} {
+  set master [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {_ASAP7_75t_SL} fast
+  if {$fast ne $master && ![$inst swapMaster [[ord::get_db] findMaster $fast]]} {
+    error "ECO swap of [$inst getName] to $fast failed"
+  }
+  return [expr {$fast ne $master}]
+}
+
+set fast_cells 0
+set leaves_found 0
+set gates_found 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {$name in $::env(TILE_ECO_FAST_LEAVES)} {
+    incr fast_cells [eco_make_fast $inst]
+    incr leaves_found
+  }
+  set gate 0
+  foreach pattern $::env(TILE_ECO_FAST_GATES) {
+    if {[string match $pattern $name]} { set gate 1 }
+  }
+  if {!$gate} continue
+  incr gates_found
+  set branch [list $inst]
+  while {[llength $branch]} {
+    set cell [lindex $branch 0]
+    set branch [lrange $branch 1 end]
+    incr fast_cells [eco_make_fast $cell]
+    foreach iterm [$cell getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        set load_inst [$load getInst]
+        if {[$load isInputSignal] && [string match BUF* [[$load_inst getMaster] getName]]} {
+          lappend branch $load_inst
+        }
+      }
+    }
+  }
+}
+if {$leaves_found != [llength $::env(TILE_ECO_FAST_LEAVES)]} {
+  error "ECO found $leaves_found of the leaf buffers $::env(TILE_ECO_FAST_LEAVES)"
+}
+if {$gates_found == 0} {
+  error "ECO found no clock gate named by $::env(TILE_ECO_FAST_GATES)"
+}
+puts "ECO clock cells taken to SL $fast_cells, below $gates_found gates and in $leaves_found leaves"
 
 # The scan_en treatment is the one of flow/post_cts.tcl, so that hold stays covered on the shift
 # paths as in the flow.
@@ -31,11 +96,6 @@ proc report_eco_timing {step} {
 }
 report_eco_timing before
 
-# CELLS BEFORE REPAIR
-array set master_before {}
-foreach inst [$block getInsts] {
-  set master_before([$inst getName]) [[$inst getMaster] getName]
-}
 
 # SETUP REPAIR
 # Only threshold-voltage swaps. The L, R and SL flavours of a cell share its footprint and pins,
