@@ -528,6 +528,7 @@ module rufiji_dpa_tb;
 
   // REGISTER ACCESS
   bit reg_busy;
+  int reg_ack_edges;   // reg_clk edges from reg_req to reg_ack in the last access
 
   initial begin
     reg_req = 1'b0;
@@ -557,6 +558,7 @@ module rufiji_dpa_tb;
         fail($sformatf("no reg_ack for the access to 0x%02h", address));
       end
     end while (!reg_ack);
+    reg_ack_edges = waited;
     read_data = reg_rdata;
     reg_req <= 1'b0;
 
@@ -2339,6 +2341,18 @@ module rufiji_dpa_tb;
     ready_state = 64'h8;
     start_up();
     jobs = 0;
+
+    // access time, 30 ns from reg_req to reg_ack with both sides out of reset
+    for (int access = 0; access < 8; access++) begin
+      if (access % 2 == 0) begin
+        reg_read(ADDR_ID, status);
+      end else begin
+        reg_write(ADDR_SAT, 32'hFF);
+      end
+      if (reg_ack_edges > 6) begin
+        fail($sformatf("reg_ack %0d reg_clk edges after reg_req, where the access takes 6", reg_ack_edges));
+      end
+    end
 
     // failure on the last beat, next job queued
     submit_load(127, 2, 0);
