@@ -11,52 +11,52 @@ that sees a mismatch replays its unverified beats from its own buffers.
 
 ![routed tile, the notch at the lower right](runs/tile_routed.png)
 
-**The tile is signed off; the top is not.** The RTL is frozen. The tile is routed to GDS with
-its M4 and M5 tracks on its pins' centres, its setup is closed by a threshold-voltage ECO on the
-routed database (`make -f flow/flow.mk DESIGN=dpa_tile flow-eco`), and its full sign-off run
-ends in SIGNOFF PASS (tile-eco-3, run again after its assertions changed, and again as the first
-step of `make signoff`). The top is routed to GDS on the signed-off tile in ten passes
-of detailed routing (top-route-11). An ECO on its routed database (top-eco-10,
-`make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco`) runs in two steps. The first repairs slew
-and hold with margins, gives a late clock-gate enable a faster flavour, routes the changed nets
-alone, with every other wire held as special wires, and adds M8 pairs midway between the grid's
-pairs. The second makes flavour swaps on the extracted result, for setup and for slew. In its
-sign-off:
-- setup (+2.0 ps at SS), hold (+7.8 ps at FF), slew and the port-register skew (38.1 ps against
-  44.45 ps) are met in both modes at every corner;
-- gate-level simulation of the routed netlist passes every test with all four power-up seeds;
-- routing has 610 rule markers (357 of them corner spacing) and 64 shorts, nearly all in the
-  quantizer's part of the south strip, and LVS finds 12 shorts. Every marker that the ECO added
-  touches a net that it routed, against wires that its router does not check for corner spacing
-  (drc-trace-1). Routing the changed nets against plain held nets, which the router checks with
-  every rule, stopped with DRT-1231 in its fifth pass (top-eco-12). The route script now takes
-  the wires off the 25 held nets that meet a pin away from its access points (route-trace-1), and
-  the router then ran all its passes (top-eco-13). Sign-off's routing check on that result, before
-  the swaps, found 103 rule markers and 60 shorts, no corner spacing among them. But the router
-  had put 13 nets on M8 and M9, since its pin access ran before the routing layers were set, and
-  the swaps step stopped on them, so that trial was not taken. The layers are now set first, and
-  the full run is still to be made;
-- the DRC deck finds 345 signal markers, most of them corner spacing on M3;
-- the static drop is 0.84% (VDD) and 0.94% (VSS) against 1.6%, and the scan shift passes
-  through all 20 chains;
-- flat timing of the assembled array meets setup and hold in both modes.
+**Neither level is signed off on the present RTL.** Two faults were mended in the RTL after the
+last sign-off, and the layout is being built again on it:
+- The register front end learns of a core reset through a reset synchronizer of its own in
+  `reg_clk`. An access that rst_n meets before `reg_ack` rises is dropped and issued again once
+  the core is out of reset, so that it is performed once, on the reset state, and `reg_ack`
+  never rises while rst_n is low (`test=reset` sweeps the fall of rst_n across 569 accesses).
+- The tile takes `cfg_*` on the ungated `clk`, so that `INJECT` written during an output freeze
+  reaches the tile before the first beat that the freeze releases (`test=fatal` arms every site
+  during a freeze).
 
-`make signoff` ran its five steps on these databases: the tile's run passes, and the top's full
-run (every check in one run) passes 23 checks and stays open on routing, LVS, DRC and the two
-tool rows below; every own check passes.
+The hand-off SDC of both levels is now the constraints that sign-off times, one file per mode.
+
+The tile is routed to GDS on the present RTL (tile-route-7, 0 router markers) and its ECO
+(tile-eco-7) closes setup (+7.5 ps at sign-off). Its clock check stays open: one port register
+arrives 49.2 ps before the mean clock arrival against 44.45 ps, and four clock pins see 60.2 ps of
+slew at TT against 60 ps. The top has not been built on the present RTL. The top's figures below
+are of top-eco-10, built on the RTL before the mends (commit 890b850) with the tile of tile-eco-3;
+that run's databases were lost with the machine. On it:
+- setup (+2.0 ps at SS), hold (+7.8 ps at FF), slew and the port-register skew (38.1 ps against
+  44.45 ps) were met in both modes at every corner;
+- gate-level simulation of the routed netlist passed every test with all four power-up seeds;
+- routing had 610 rule markers (357 of them corner spacing) and 64 shorts, nearly all in the
+  quantizer's part of the south strip, and LVS found 12 shorts. The ECO's router does not check
+  corner spacing against the wires it holds as special wires (drc-trace-1); routing the changed
+  nets against plain held nets ran through (top-eco-13) and gave 103 rule markers and 60 shorts
+  before its swaps, but put 13 nets on M8 and M9, and the layers are now set before pin access;
+- the DRC deck found 345 signal markers, most of them corner spacing on M3;
+- the static drop was 0.84% (VDD) and 0.94% (VSS) against 1.6%, and the scan shift passed
+  through all 20 chains;
+- flat timing of the assembled array met setup and hold in both modes.
 
 Every miss stands in `signoff/pending`. The figures below name what was measured.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3a61758 ("Register the tile's parity errors and rst, pipeline
-the quantizer's running maximum, remove dead logic"). Later changes to `rtl/` serve the top's
-timing after its clock tree, and none changes what the ports show. The sequencer's `take_next`
+The RTL was frozen at commit 3a61758 ("Register the tile's parity errors and rst, pipeline
+the quantizer's running maximum, remove dead logic"). Two later changes mend faults that the
+ports showed, at commit 33ebd60: the register front end across a core reset
+(`dpa_reg_front`, `dpa_reg_file`, a reset synchronizer of rst_n in `reg_clk`) and the tile's
+configuration register on `clk`. The other later changes serve the top's timing after its clock
+tree, and none changes what the ports show. The sequencer's `take_next`
 is written without the drain test, which cannot act in the states that issue, and the drain
 test reads the sequencer's hold register in place of the gathered `rpl_any` (review row I-5).
 `make equiv-sequencer` proves the sequencer equal to the frozen file with that one term
 replaced. The quantizer reads each quarter block into a register one cycle ahead of its
-conversion (review row I-6). The tile's logic is unchanged since freeze. Its one later change moves the
+conversion (review row I-6). Besides the configuration register, the tile's one later change moves the
 arming of its two assertions into a block for simulation only (`ifndef SYNTHESIS`), where they
 wait for a reset of three edges rather than any one edge of control_rst, since a random
 power-up value armed them in the gate-level simulation of top-eco-8; Yosys writes the same
@@ -78,15 +78,15 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained RUN job | 192 MACs a cycle | 192.00 | bench `test=workload` |
-| RTL coverage, all runs | 90% of lines and branches | top 99.8% and 99.2%, tile 99.5% and 98.7% | signoff coverage, both configurations (tile: tile-eco-3 sign-off) |
-| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20, tile 29 of 30 and 19 of 20 | signoff mutants, both configurations |
-| Tile setup slack at SS, signed off | >= 0 | +5.4 ps, met after 19 threshold-voltage swaps | tile-eco-3 sign-off |
-| Tile hold, both modes, slow and fast corners | >= 0 | met (+10.0 ps) | tile-eco-3 sign-off |
-| Tile port-register skew | 5% of the period (44.45 ps) | met | tile-eco-3 sign-off |
-| Tile routing, sign-off's own checker | no markers | none (the router left 2 `Recheck` items on one net); 59 with the platform's tracks (tile-route-4) | tile-eco-3 sign-off |
-| Tile static IR drop at the power-virus load | <= 0.8% | VDD 0.20%, VSS 0.25% at 16.2 mW | tile-eco-3 sign-off |
+| RTL coverage, all runs | 90% of lines and branches | top 99.8% and 99.3%, tile 99.6% and 98.7% | signoff coverage, both configurations (top: CI on commit 33ebd60; tile: tile-eco-7 sign-off) |
+| Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20, tile 29 of 30 and 19 of 20 | signoff mutants, both configurations (top: CI on commit 33ebd60, whose survivor in the register front end the access-time check of `test=jobs` now targets; tile: tile-eco-7 sign-off) |
+| Tile setup slack at SS, at sign-off | >= 0 | +7.5 ps, met after 136 threshold-voltage swaps, 127 of them clock cells (tile-eco-3: +5.4 ps, 19) | tile-eco-7 sign-off |
+| Tile hold, both modes, slow and fast corners | >= 0 | met (+2.5 ps; tile-eco-3 +10.0 ps) | tile-eco-7 sign-off |
+| Tile port-register skew | 5% of the period (44.45 ps) | 49.2 ps at SS on one register, open (met on tile-eco-3); clock slew at TT 60.2 ps against 60 ps on 4 pins, open | tile-eco-7 sign-off |
+| Tile routing, sign-off's own checker | no markers | none (the router's count 0 after seven passes); 59 with the platform's tracks (tile-route-4) | tile-eco-7 sign-off |
+| Tile static IR drop at the power-virus load | <= 0.8% | VDD 0.22%, VSS 0.27% at 15.9 mW | tile-eco-7 sign-off |
 | Tile's own drop at its clock buffers and gates, 1.25 x | <= 0.7% | VDD 0.24%, VSS 0.32% | `make own-ir`, tile-eco-3 |
-| Tile gate-level simulation | pass | pass | tile-eco-3 sign-off |
+| Tile gate-level simulation | pass | pass | tile-eco-7 sign-off |
 | Top gate-level simulation | pass | pass, nine tests with four power-up settings each (two seeds failed on top-eco-8, when the tile's checks armed on a power-up value) | top-eco-10 sign-off |
 | Top setup slack at SS, placed | >= -45 ps | +0.9 ps after repair | top-route-4 |
 | Top setup slack at SS, after the tree | >= 0 | -7.6 ps after bounded repair on the pipelined RTL (-164.5 ps on the frozen RTL), open | top-route-4 (top-route-3) |
