@@ -433,7 +433,9 @@ fall before the next access. ``reg_rdata`` is valid while ``reg_ack`` is high.
 Inside, the front end passes the access to the core over a level handshake of
 its own, which completes independently of ``reg_req``. An access takes 30 ns
 (six ``reg_clk`` cycles) from the rise of ``reg_req`` to the rise of
-``reg_ack``, and about 40 ns for the whole four-phase sequence.
+``reg_ack``, and about 40 ns for the whole four-phase sequence. The first
+access that starts within five ``reg_clk`` cycles of the end of either reset
+takes longer, because the front end first waits for the core to leave reset.
 
 Resets
 ------

@@ -2342,7 +2342,8 @@ module rufiji_dpa_tb;
     start_up();
     jobs = 0;
 
-    // access time, 30 ns from reg_req to reg_ack with both sides out of reset
+    // access time, 30 ns from reg_req to reg_ack once both resets are five reg_clk cycles past
+    wait_cycles(40);
     for (int access = 0; access < 8; access++) begin
       if (access % 2 == 0) begin
         reg_read(ADDR_ID, status);
