@@ -26,7 +26,8 @@ The hand-off SDC of both levels is now the constraints that sign-off times, one 
 The tile is routed to GDS on the present RTL (tile-route-7, 0 router markers) and its ECO
 (tile-eco-7) closes setup (+7.5 ps at sign-off). Its clock check stays open: one port register
 arrives 49.2 ps before the mean clock arrival against 44.45 ps, and four clock pins see 60.2 ps of
-slew at TT against 60 ps. The top has not been built on the present RTL. The top's figures below
+slew at TT against 60 ps. The top is built on it to global routing only (top-route-12, setup
+-31.5 ps after the repair at global routing, no overflow). The top's figures below
 are of top-eco-10, built on the RTL before the mends (commit 890b850) with the tile of tile-eco-3;
 that run's databases were lost with the machine. On it:
 - setup (+2.0 ps at SS), hold (+7.8 ps at FF), slew and the port-register skew (38.1 ps against
