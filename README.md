@@ -80,7 +80,7 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 |---|---|---|---|
 | Throughput, sustained RUN job | 192 MACs a cycle | 192.00 | bench `test=workload` |
 | RTL coverage, all runs | 90% of lines and branches | top 99.8% and 99.3%, tile 99.6% and 98.7% | signoff coverage, both configurations (top: CI on commit 33ebd60; tile: tile-eco-7 sign-off) |
-| Mutants caught | 26 of 30 and 14 of 20 | top 29 of 30 and 19 of 20, tile 29 of 30 and 19 of 20 | signoff mutants, both configurations (top: CI on commit 33ebd60, whose survivor in the register front end the access-time check of `test=jobs` now targets; tile: tile-eco-7 sign-off) |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20, tile 29 of 30 and 19 of 20 | signoff mutants, both configurations (top: CI on commit 770e877, with the access-time check of `test=jobs`, which catches 33ebd60's survivor in the register front end; tile: tile-eco-7 sign-off) |
 | Tile setup slack at SS, at sign-off | >= 0 | +7.5 ps, met after 136 threshold-voltage swaps, 127 of them clock cells (tile-eco-3: +5.4 ps, 19) | tile-eco-7 sign-off |
 | Tile hold, both modes, slow and fast corners | >= 0 | met (+2.5 ps; tile-eco-3 +10.0 ps) | tile-eco-7 sign-off |
 | Tile port-register skew | 5% of the period (44.45 ps) | 49.2 ps at SS on one register, open (met on tile-eco-3); clock slew at TT 60.2 ps against 60 ps on 4 pins, open | tile-eco-7 sign-off |
