@@ -219,7 +219,7 @@ routed-layers-bad:
 ECO_THREADS ?= 4
 # Clock gates whose gated branches, and buffers that, take their SL flavour (flow/tile_eco.tcl).
 # Buffers are named from a sign-off's clock report and belong to one tree, here tile-route-7's.
-TILE_ECO_FAST_GATES ?= u_replay_buffer/g_entry*.u_gate/u_icg u_gate_port/u_icg g_lane?1?.u_lane/u_gate_2/u_icg
+TILE_ECO_FAST_GATES ?= u_replay_buffer/g_entry*.u_gate/u_icg u_gate_port/u_icg
 TILE_ECO_FAST_LEAVES ?= clkbuf_1_0__f_clk_regs clkbuf_1_1__f_clk_regs
 ECO_BASE = $(FLOW_WORK)/results/asap7/dpa_tile/base
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/dpa_tile/eco

@@ -60,6 +60,48 @@ foreach inst [$block getInsts] {
   set load($key) [expr {$load($key) + double([$master getWidth]) * [$master getHeight]}]
 }
 
+# WIDE LEAVES
+# The builder sizes the clusters below a clock gate by the buffers' maximum load and not by
+# CTS_CLUSTER_DIAMETER, and two leaves of lane 1's second stage spanned 21.6 x 27.5 um and
+# 25.4 x 38.9 um where the lane turns the L's corner: their far sinks saw 60.2 to 67.2 ps of clock
+# slew at TT against 60 ps (tile-route-6, tile-route-7). A leaf whose sinks span more than
+# 40 um (half the perimeter of their bounding box) takes BUFx12 of its own flavour.
+set leaf_span [ord::microns_to_dbu 40.0]
+set upsized 0
+foreach inst $clock_buffers {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^BUFx(4|8)_ASAP7_75t_(L|R|SL)$} $master -> drive flavour]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach sink [[$output getNet] getITerms] {
+    if {![$sink isInputSignal]} continue
+    set sink_inst [$sink getInst]
+    if {[string match clkbuf_* [$sink_inst getName]]} {
+      set leaf 0
+      break
+    }
+    lassign [$sink_inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$leaf || [llength $xs] < 2} continue
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  if {$span <= $leaf_span} continue
+  set strong [[ord::get_db] findMaster BUFx12_ASAP7_75t_$flavour]
+  if {$strong eq "NULL" || ![$inst swapMaster $strong]} {
+    error "Wide leaf [$inst getName]: swap to BUFx12_ASAP7_75t_$flavour failed"
+  }
+  puts [format "Wide leaf %s: %d sinks over %.1f um, %s to BUFx12" [$inst getName] [llength $xs] \
+    [ord::dbu_to_microns $span] $master]
+  incr upsized
+}
+puts "Wide clock leaves taken to BUFx12: $upsized"
+
 set moved 0
 foreach inst $clock_buffers {
   lassign [$inst getLocation] x y

@@ -20,10 +20,11 @@ foreach inst [$block getInsts] {
 # 50.9 ps (the port register, once the entries were faster) after the tile's mean clock arrival at
 # SS, against 44.45 ps. The gates named by TILE_ECO_FAST_GATES and every buffer of their gated
 # branches take their SL flavour, and so do the buffers named by TILE_ECO_FAST_LEAVES. On
-# tile-route-7 those are the two that clock the configuration register, 45.5 ps late, and lane
-# 1's second stage joins the gates, since its widest leaves gave 62 ps of clock slew at TT against
-# 60 ps. The swaps come before the parasitics are read, so that the repairs below see the earlier
-# clock.
+# tile-route-7 those are the two that clock the configuration register, 45.5 ps late. Lane 1's
+# second stage, whose widest leaves gave 62 ps of clock slew at TT against 60 ps, is not among the
+# gates: the SL branch made one of its scan-chain ends 49.2 ps early (tile-eco-7), and its wide
+# leaves now take BUFx12 after the tree is built (flow/tile_cts.tcl). The swaps come before the
+# parasitics are read, so that the repairs below see the earlier clock.
 proc eco_make_fast {inst} {
   set master [[$inst getMaster] getName]
   regsub {_ASAP7_75t_(L|R|SL)$} $master {_ASAP7_75t_SL} fast
