@@ -208,6 +208,7 @@ module rufiji_dpa_tb;
   int           model_jobs_done;
   longint       model_last_job_end;
   bit           model_last_job_load;
+  longint       shortest_drain [2];   // after a RUN, after a LOAD
   job_t         model_jobs [$];
   logic [31:0]  model_results [$];
   logic [263:0] expected_blocks [$];
@@ -292,6 +293,9 @@ module rufiji_dpa_tb;
     if (index == 0 && cycle - model_last_job_end < (model_last_job_load ? 4 : 10)) begin
       fail($sformatf("a job's first beat was taken %0d cycles after the last beat of the job before",
                      cycle - model_last_job_end));
+    end
+    if (index == 0 && cycle - model_last_job_end < shortest_drain[model_last_job_load]) begin
+      shortest_drain[model_last_job_load] = cycle - model_last_job_end;
     end
 
     if (job.load) begin
@@ -2335,6 +2339,8 @@ module rufiji_dpa_tb;
     logic [31:0] status;
     logic [31:0] err;
     longint base;
+    longint start;
+    longint received;
     int jobs;
     stimulus_state = 64'h10B5_0000_0000_0007;
     valid_state = 64'h7;
@@ -2355,10 +2361,38 @@ module rufiji_dpa_tb;
       end
     end
 
-    // failure on the last beat, next job queued
+    // last beat alone, next job queued
+    // The tiles are idle when the last beat of the first RUN arrives, so no earlier beat keeps them busy while it
+    // travels to the ports. It fails its verdict and replays. The second RUN has another ref_exp, and its beats are
+    // held back until the first RUN's output block is in, so a drain that ends early shows in that block.
     submit_load(127, 2, 0);
     wait_drained(20000);
     jobs++;
+    base = beats_taken;
+    beat_limit = base + 3;
+    submit_run(254, 1, 1'b0, 125, 4, 0);
+    pause_before(base + 3, 4000);
+    submit_job(run_job(240, 2, 1'b0));
+    arm_injection(2, 0, 0, 1'b0);
+    received = blocks_received;
+    resume_stream();
+    start = cycle;
+    while (blocks_received == received) begin
+      @(posedge clk);
+      if (cycle - start > 2000) begin
+        fail("last beat alone: no output block from the first RUN");
+      end
+    end
+    for (int i = 0; i < 8; i++) begin
+      beat_queue.push_back(make_beat(random_data(0), 8'(random_range(125, 129))));
+    end
+    wait_drained(20000);
+    jobs += 2;
+    expect_register(ADDR_RPL_COUNT + 8'd2, 32'd1, "last beat alone, RPL_COUNT2");
+    check_log_entry(ADDR_ERR_FIRST, 0, 2, 0, 1'b1, "last beat alone");
+    clear_error_log("last beat alone");
+
+    // failure on the last beat, next job queued
     base = beats_taken;
     beat_limit = base + 11;
     submit_run(254, 3, 1'b0, 125, 4, 0);
@@ -3076,6 +3110,7 @@ module rufiji_dpa_tb;
     ready_state = 64'h1;
     expected_rpl_clear();
     model_clear();
+    shortest_drain = '{UNLIMITED, UNLIMITED};
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -3097,6 +3132,9 @@ module rufiji_dpa_tb;
 
     if (expected_blocks.size() != 0 || vector_expected.size() != 0) begin
       fail("output blocks still outstanding at the end");
+    end
+    if (shortest_drain[0] != UNLIMITED || shortest_drain[1] != UNLIMITED) begin
+      $display("drain: shortest %0d cycles after a RUN, %0d after a LOAD", shortest_drain[0], shortest_drain[1]);
     end
     if (!failed) begin
       $display("BENCH PASS");
