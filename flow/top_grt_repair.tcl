@@ -28,10 +28,12 @@ grt_repair_report before
 # Design repair runs on placement parasitics. On global-route parasitics the router routes each
 # new buffer's nets at once, before legalization, and one such net stopped it with GRT-0183 (heap
 # underflow in 3D maze routing, top-route-10); the incremental route after legalization then
-# routes them all.
+# routes them all. The incremental section opens before the repair so that the router registers
+# the nets it makes: a buffer's net made outside it crashed the legalizer's orientation callback
+# (signal 11 in GlobalRouter::addDirtyNet, top-route-13).
+log_cmd global_route -start_incremental
 log_cmd estimate_parasitics -placement
 repair_design_helper
-log_cmd global_route -start_incremental
 grt_repair_legalize
 log_cmd global_route -end_incremental {*}$res_aware \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
