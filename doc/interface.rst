@@ -431,9 +431,10 @@ The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 stable, waits for ``reg_ack``, drops ``reg_req`` and waits for ``reg_ack`` to
 fall before the next access. ``reg_rdata`` is valid while ``reg_ack`` is high.
 Inside, the front end passes the access to the core over a level handshake of
-its own, which completes independently of ``reg_req``. An access takes 30 ns
-(six ``reg_clk`` cycles) from the rise of ``reg_req`` to the rise of
-``reg_ack``, and about 40 ns for the whole four-phase sequence. The first
+its own, which completes independently of ``reg_req``. ``reg_ack`` rises on
+the fifth ``reg_clk`` edge after the one on which ``reg_req`` rises (25 ns), so
+the host sees it on the sixth (30 ns), and the whole four-phase sequence takes
+about 40 ns. The first
 access that starts within five ``reg_clk`` cycles of the end of either reset
 takes longer, because the front end first waits for the core to leave reset.
 
@@ -563,7 +564,8 @@ edge after ``rst`` rises, and a beat can be captured from the second edge after
 
 The tile registers ``cfg_*`` on the ungated ``clk``. They must be stable from
 at least two ``clk`` edges before the edge at which the port register takes the
-first beat that uses them, and frozen edges count. The notch registers the
+first beat that uses them, and frozen edges count. ``cfg_ref_exp`` changes only
+while ``busy`` is low. The notch registers the
 ``INJECT`` fields one edge after the write, and the mark on ``bc_inject``
 follows one edge later, so ``INJECT`` may be written at any time, also during a
 freeze.

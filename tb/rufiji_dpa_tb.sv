@@ -2348,7 +2348,7 @@ module rufiji_dpa_tb;
     start_up();
     jobs = 0;
 
-    // access time, 30 ns from reg_req to reg_ack once both resets are five reg_clk cycles past
+    // access time, reg_ack seen on the sixth reg_clk edge after reg_req once both resets are five reg_clk cycles past
     wait_cycles(40);
     for (int access = 0; access < 8; access++) begin
       if (access % 2 == 0) begin
