@@ -37,10 +37,11 @@ proc ports_matching {patterns} {
   return $names
 }
 
-# Pins spread evenly over an edge from its inner end, on a pitch of whole tracks
+# Pins spread evenly over an edge from its inner end, on a pitch of whole tracks. The margin at the
+# inner end is a whole number of tracks too, since place_pin does not always snap a pin to its track.
 proc place_edge {names layer inner outer fixed vertical} {
   set track [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getPitch]]
-  set margin 1.08
+  set margin [expr {ceil(1.08 / $track) * $track}]
   set span [expr {abs($outer - $inner) - 2 * $margin}]
   set step [expr {max(1, int($span / [llength $names] / $track)) * $track}]
   set direction [expr {$outer > $inner ? 1 : -1}]
