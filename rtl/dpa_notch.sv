@@ -249,6 +249,24 @@ module dpa_notch #(
                       (result_data[15:0] != 16'd0)};
 
   // ERROR AND STATUS RELAY
+  // Reports are taken on edges that clock the tile, except the report of a fatal error, which is taken in the
+  // first cycle of the fatal state. A replaying tile's own freeze can take hold on the edge of its fatal error
+  // and then never lifts, so the report would be lost. It is not taken again once the tile runs.
+  logic fatal_report;
+  logic fatal_report_taken;
+
+  assign fatal_report = ~capture & tile_err_valid & tile_fatal & ~fatal & ~fatal_report_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fatal_report_taken <= 1'b0;
+    end else if (capture) begin
+      fatal_report_taken <= 1'b0;
+    end else if (fatal_report) begin
+      fatal_report_taken <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       err_valid <= 1'b0;
@@ -257,7 +275,7 @@ module dpa_notch #(
       fatal     <= 1'b0;
       pending   <= 1'b0;
     end else begin
-      err_valid <= capture & tile_err_valid;
+      err_valid <= (capture & tile_err_valid & ~fatal_report_taken) | fatal_report;
       err_kind  <= tile_err_kind;
       err_lane  <= tile_err_lane;
       fatal     <= tile_fatal;
