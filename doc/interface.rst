@@ -307,7 +307,12 @@ fault, and ``arm`` then clears itself. A replay of that beat runs clean. With
 ``persistent`` high, every RUN beat carries the fault while ``arm`` is set,
 replays included, so the tile reaches its replay limit and turns fatal. A write
 to ``INJECT`` while a replay runs takes effect on the first beat broadcast
-after the hold ends. A lane of ``LANES`` or above makes no fault at sites 0 to
+after the hold ends. A marked beat keeps the fault of the ``INJECT`` value it
+was marked under until its verdict passes, also when ``INJECT`` is written
+meanwhile. A tile takes a new site, lane or mode only while it holds no marked
+beat, so a beat marked while an earlier marked beat still waits in the same
+tile (during a freeze, or with ``persistent`` high) takes the earlier beat's
+fault. A lane of ``LANES`` or above makes no fault at sites 0 to
 13. Sites 14 and 15 ignore the lane.
 
 .. list-table::
@@ -565,7 +570,10 @@ edge after ``rst`` rises, and a beat can be captured from the second edge after
 The tile registers ``cfg_*`` on the ungated ``clk``. They must be stable from
 at least two ``clk`` edges before the edge at which the port register takes the
 first beat that uses them, and frozen edges count. ``cfg_ref_exp`` changes only
-while ``busy`` is low. The notch registers the
+while ``busy`` is low. The tile takes ``cfg_inj_site``, ``cfg_inj_lane`` and
+``cfg_inj_persist`` only while no beat in its replay buffer carries the mark,
+so a marked beat keeps its fault until its verdict passes, through a freeze and
+every reissue. The notch registers the
 ``INJECT`` fields one edge after the write, and the mark on ``bc_inject``
 follows one edge later, so ``INJECT`` may be written at any time, also during a
 freeze.

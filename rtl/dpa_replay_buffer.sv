@@ -23,6 +23,7 @@ module dpa_replay_buffer
   output logic [3:0]  count_next,
   output logic        head_last,
   output logic        head_inject,
+  output logic        holds_inject,          // an unverified entry carries the injection mark
   input  logic [3:0]  read_slot,
   output logic [63:0] read_data,
   output logic [7:0]  read_exp,
@@ -118,6 +119,18 @@ module dpa_replay_buffer
   // Verdicts arrive in beat order and a pass releases the head, so every verdict belongs to the head entry.
   assign head_last   = entry_last[head];
   assign head_inject = entry_inject[head];
+
+  // MARKED ENTRIES
+  logic [DEPTH-1:0] entry_valid;
+
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_valid
+    logic [3:0] offset;
+
+    assign offset            = (4'(slot) >= head) ? 4'(slot) - head : 4'(slot) + 4'(DEPTH) - head;
+    assign entry_valid[slot] = offset < count;
+  end
+
+  assign holds_inject = |(entry_valid & entry_inject);
 
   // REISSUE READ
   logic [8:0] read_par;

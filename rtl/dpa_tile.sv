@@ -65,17 +65,22 @@ module dpa_tile
 
   // JOB CONFIGURATION
   // On the ungated clock, so that cfg_* written during a freeze are taken
-  // before the first beat that the freeze releases.
+  // before the first beat that the freeze releases. The injection fields are
+  // held while a marked beat waits for its verdict or replays, because its
+  // fault acts at every stage it passes and again at each reissue.
   logic [8:0] ref_exp;
   logic [3:0] inj_site;
   logic [1:0] inj_lane;
   logic       inj_persist;
+  logic       holds_inject;
 
   always_ff @(posedge clk) begin
-    ref_exp     <= cfg_ref_exp;
-    inj_site    <= cfg_inj_site;
-    inj_lane    <= cfg_inj_lane;
-    inj_persist <= cfg_inj_persist;
+    ref_exp <= cfg_ref_exp;
+    if (!holds_inject) begin
+      inj_site    <= cfg_inj_site;
+      inj_lane    <= cfg_inj_lane;
+      inj_persist <= cfg_inj_persist;
+    end
   end
 
   // PORT REGISTER
@@ -176,6 +181,7 @@ module dpa_tile
     .count_next   (count_next),
     .head_last    (head_last),
     .head_inject  (head_inject),
+    .holds_inject (holds_inject),
     .read_slot    (reissue_slot),
     .read_data    (stored_data),
     .read_exp     (stored_exp),

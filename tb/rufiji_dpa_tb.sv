@@ -2270,6 +2270,248 @@ module rufiji_dpa_tb;
     $display("fatal: INJECT written during a freeze for every site, %0d output blocks matched", blocks_received);
   endtask
 
+  // INJECT REWRITTEN WITH ITS BEAT IN THE TILE
+  // For aiming only, this follows the marked beat into its tile through the top's tile signals and counts the
+  // tile's unfrozen edges since the capture and since the failed verdict. The verdict comes 7 edges after the
+  // capture and the reissued beat's verdict 8 edges after the failed one. The beat's place is recorded when the
+  // second INJECT write reaches the core.
+  localparam int WINDOW_NONE        = 0;
+  localparam int WINDOW_PIPELINE    = 1;
+  localparam int WINDOW_REPLAY      = 2;
+  localparam int REWRITE_EDGES_LOW  = 3;
+  localparam int REWRITE_EDGES_HIGH = 5;
+
+  bit mark_watch;
+  int mark_tile;
+  int mark_beat;        // RUN beats the tile took before the marked one
+  bit mark_captured;
+  int mark_edges;
+  bit mark_failed;
+  int mark_fail_edges;
+  bit rewrite_watch;
+  int rewrite_window;
+  int rewrite_edges;
+
+  always @(posedge clk) begin
+    if (mark_watch) begin
+      if (!dut.tile_freeze[mark_tile]) begin
+        if (mark_captured) begin
+          mark_edges <= mark_edges + 1;
+        end else if (dut.bc_valid[mark_tile] && dut.bc_inject[mark_tile]) begin
+          mark_captured <= 1'b1;
+          mark_edges <= 0;
+        end else if (dut.bc_valid[mark_tile]) begin
+          mark_beat <= mark_beat + 1;
+        end
+        if (mark_failed) begin
+          mark_fail_edges <= mark_fail_edges + 1;
+        end
+      end
+      if (mark_captured && !mark_failed && dut.rpl_req[mark_tile]) begin
+        mark_failed <= 1'b1;
+        mark_fail_edges <= dut.tile_freeze[mark_tile] ? 0 : 1;
+      end
+
+      if (rewrite_watch && dut.inject_write) begin
+        rewrite_watch <= 1'b0;
+        rewrite_edges <= mark_failed ? mark_fail_edges : mark_edges;
+        if (!dut.tile_freeze[mark_tile] || dut.tile_fatal[mark_tile]) begin
+          rewrite_window <= WINDOW_NONE;
+        end else if (mark_captured && !mark_failed && mark_edges < 7) begin
+          rewrite_window <= WINDOW_PIPELINE;
+        end else if (mark_failed && mark_fail_edges < 8) begin
+          rewrite_window <= WINDOW_REPLAY;
+        end else begin
+          rewrite_window <= WINDOW_NONE;
+        end
+      end
+    end
+  end
+
+  // A gapless RUN job with res_ready low. The stream starts `offset` cycles after a reg_clk edge and the first
+  // INJECT is written `edges` reg_clk edges later, so each offset marks an earlier beat. INJECT is read and
+  // rewritten with arm low while the array stalls. A used arm must give the first site's response on its own
+  // tile and lane, and an unused one no error at all.
+  task automatic rewrite_case(input int first_site, input int first_lane, input int second_site, input int second_lane,
+                              input int tile, input int offset, input int edges, inout bit loaded, output int window);
+    localparam int BLOCKS = 16;
+    longint base;
+    longint received;
+    longint start;
+    logic [31:0] inject;
+    logic [31:0] status;
+    logic [31:0] err;
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] count;
+    logic [31:0] expected;
+    int expected_count;
+    bit used;
+    string what;
+    string where;
+    what = $sformatf("site %0d rewritten to site %0d on tile %0d, offset %0d, %0d edges",
+                     first_site, second_site, tile, offset, edges);
+    if (!loaded) begin
+      submit_load(125, 5, 0);
+      wait_drained(20000);
+      loaded = 1'b1;
+    end
+
+    // first arm in a gapless stream
+    base = beats_taken;
+    received = blocks_received;
+    ready_mode = READY_LOW;
+    valid_percent = 100;
+    beat_limit = base;
+    submit_run(252, BLOCKS, 1'b0, 120, 10, 0);
+    while (!op_ready) begin
+      @(posedge clk);
+    end
+    @(posedge reg_clk);
+    wait_cycles(offset);
+    mark_tile = tile;
+    mark_beat = 0;
+    mark_captured = 1'b0;
+    mark_failed = 1'b0;
+    rewrite_window = WINDOW_NONE;
+    mark_watch = 1'b1;
+    resume_stream();
+    repeat (edges) @(posedge reg_clk);
+    arm_injection(tile, first_lane, first_site, 1'b0);
+    wait_beats_or_blocked(base + 4 * BLOCKS, 60, 4000);
+
+    // second write during the stall
+    reg_read(ADDR_INJECT, inject);
+    if (inject[31:1] != inject_word(tile, first_lane, first_site, 1'b0) >> 1) begin
+      fail($sformatf("%s: INJECT reads 0x%08h during the stall", what, inject));
+    end
+    used = !inject[0];
+    rewrite_watch = 1'b1;
+    reg_write(ADDR_INJECT, inject_word(tile, second_lane, second_site, 1'b0) & ~32'h1);
+    wait_cycles(30);
+    ready_mode = READY_HIGH;
+    window = used ? rewrite_window : WINDOW_NONE;
+    case (window)
+      WINDOW_PIPELINE: where = $sformatf("beat %0d frozen at edge %0d after its capture", mark_beat, rewrite_edges);
+      WINDOW_REPLAY: where = $sformatf("beat %0d frozen at edge %0d of its replay", mark_beat, rewrite_edges);
+      default: where = used ? $sformatf("beat %0d not frozen in the tile", mark_beat) : "arm unused";
+    endcase
+
+    // job drained or array fatal
+    start = cycle;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: STATUS stays 0x%08h", what, status));
+      end
+    end while (!status[2] && status[1:0] != 2'b00);
+    mark_watch = 1'b0;
+    wait_cycles(20);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_ERR, err);
+    reg_read(ADDR_ERR_FIRST, first);
+    reg_read(ADDR_ERR_LAST, last);
+    reg_read(ADDR_RPL_COUNT + 8'(tile), count);
+    $display("fatal: %s, %s: STATUS 0x%08h, ERR 0x%08h, ERR_FIRST 0x%08h, ERR_LAST 0x%08h, RPL_COUNT%0d %0d",
+             what, where, status, err, first, last, tile, count);
+
+    // response of the first site only
+    if (!used) begin
+      if (status[2] || err != 32'd0 || first != 32'd0 || last != 32'd0 || count != 32'(expected_rpl[tile])) begin
+        fail($sformatf("%s: an error after an arm that was never used", what));
+      end
+    end else if (first_site == 14) begin
+      expected = log_entry(KIND_REPLAY_PARITY, tile, 0);
+      expected_count = expected_rpl[tile] + 2;
+      if (!status[2] || status[23:16] != 8'(1 << tile) || status[15:8] != 8'(1 << tile) || !err[1]) begin
+        fail($sformatf("%s: STATUS 0x%08h, ERR 0x%08h, expected the fatal state of tile %0d", what, status, err, tile));
+      end
+      if (first != expected || last != expected) begin
+        fail($sformatf("%s: ERR_FIRST 0x%08h, ERR_LAST 0x%08h, expected 0x%08h", what, first, last, expected));
+      end
+      if (count != 32'(expected_count)) begin
+        fail($sformatf("%s: RPL_COUNT%0d %0d, expected %0d", what, tile, count, expected_count));
+      end
+    end else begin
+      expected_count = expected_rpl[tile] + 1;
+      if (status[2] || err != 32'h1) begin
+        fail($sformatf("%s: STATUS 0x%08h, ERR 0x%08h for one replayed fault", what, status, err));
+      end
+      if (!first[31] || !kind_matches_site(first_site, int'(first[11:8])) || first[6:4] != 3'(tile)
+          || first[1:0] != 2'(first_lane) || last != first) begin
+        fail($sformatf("%s: ERR_FIRST 0x%08h, ERR_LAST 0x%08h, expected site %0d's kind on lane %0d",
+                       what, first, last, first_site, first_lane));
+      end
+      if (count != 32'(expected_count)) begin
+        fail($sformatf("%s: RPL_COUNT%0d %0d, expected %0d", what, tile, count, expected_count));
+      end
+    end
+
+    // recovery by the state seen
+    if (status[2]) begin
+      core_reset(6);
+      wait_cycles(4);
+      loaded = 1'b0;
+    end else begin
+      if (used) begin
+        expected_rpl[tile]++;
+      end
+      wait_drained(20000);
+      if (blocks_received - received != (BLOCKS * TILES * LANES + BLOCK_RESULTS - 1) / BLOCK_RESULTS) begin
+        fail($sformatf("%s: %0d output blocks received", what, blocks_received - received));
+      end
+      check_injection_spent(what);
+      if (err != 32'd0) begin
+        clear_error_log(what);
+      end
+    end
+  endtask
+
+  // Each pair sweeps the marked beat over the last beats before the freeze. A pair must freeze it at least once
+  // before its verdict and once in its replay.
+  task automatic rewrite_sweep();
+    int first_site [7] = '{12, 9, 14, 7, 14, 9, 2};
+    int first_lane [7] = '{2, 1, 1, 0, 2, 0, 2};
+    int second_site [7] = '{14, 14, 0, 9, 9, 0, 12};
+    int second_lane [7] = '{0, 2, 2, 2, 0, 1, 1};
+    int tiles [7] = '{5, 2, 6, 3, 0, 7, 4};
+    int window;
+    int cases;
+    int frozen;
+    int replays;
+    int pair_frozen;
+    int pair_replays;
+    bit loaded;
+    ready_mode = READY_HIGH;
+    shift_kind = 0;
+    loaded = 1'b0;
+    cases = 0;
+    frozen = 0;
+    replays = 0;
+    foreach (first_site[i]) begin
+      pair_frozen = 0;
+      pair_replays = 0;
+      for (int edges = REWRITE_EDGES_LOW; edges <= REWRITE_EDGES_HIGH; edges++) begin
+        for (int offset = 0; offset < 6; offset++) begin
+          rewrite_case(first_site[i], first_lane[i], second_site[i], second_lane[i], tiles[i], offset, edges,
+                       loaded, window);
+          cases++;
+          pair_frozen += int'(window == WINDOW_PIPELINE);
+          pair_replays += int'(window == WINDOW_REPLAY);
+        end
+      end
+      if (pair_frozen == 0 || pair_replays == 0) begin
+        fail($sformatf("site %0d rewritten to site %0d: %0d cases froze the marked beat before its verdict, %0d in its replay",
+                       first_site[i], second_site[i], pair_frozen, pair_replays));
+      end
+      frozen += pair_frozen + pair_replays;
+      replays += pair_replays;
+    end
+    check_replay_counts("after the rewritten arms");
+    $display("fatal: INJECT rewritten while its marked beat is in the tile, %0d cases, %0d with the marked beat frozen in the tile, %0d during its replay",
+             cases, frozen, replays);
+  endtask
+
   task automatic test_fatal();
     longint base;
     longint received;
@@ -2330,6 +2572,7 @@ module rufiji_dpa_tb;
     end
     recover("the fatal sweep");
     frozen_inject_sweep();
+    rewrite_sweep();
     $display("fatal: 7 fatal cases recovered, every fatal cause on every tile and lane, %0d output blocks matched", blocks_received);
   endtask
 
