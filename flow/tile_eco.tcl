@@ -20,7 +20,9 @@ foreach inst [$block getInsts] {
 # 50.9 ps (the port register, once the entries were faster) after the tile's mean clock arrival at
 # SS, against 44.45 ps. The gates named by TILE_ECO_FAST_GATES and every buffer of their gated
 # branches take their SL flavour, and so do the buffers named by TILE_ECO_FAST_LEAVES. On
-# tile-route-7 those are the two that clock the configuration register, 45.5 ps late. Lane 1's
+# tile-route-7 those are the two that clock the configuration register, 45.5 ps late. On
+# tile-route-9 that register arrived 55.2 ps late, behind 15 delay buffers of the register tree,
+# and the last two of them and the tree's two root buffers are named as well. Lane 1's
 # second stage, whose widest leaves gave 62 ps of clock slew at TT against 60 ps, is not among the
 # gates: the SL branch made one of its scan-chain ends 49.2 ps early (tile-eco-7), and its wide
 # leaves now take BUFx12 after the tree is built (flow/tile_cts.tcl). The swaps come before the

@@ -2271,62 +2271,13 @@ module rufiji_dpa_tb;
   endtask
 
   // INJECT REWRITTEN WITH ITS BEAT IN THE TILE
-  // For aiming only, this follows the marked beat into its tile through the top's tile signals and counts the
-  // tile's unfrozen edges since the capture and since the failed verdict. The verdict comes 7 edges after the
-  // capture and the reissued beat's verdict 8 edges after the failed one. The beat's place is recorded when the
-  // second INJECT write reaches the core.
+  // The registers read just before the second write tell where the marked beat is: no error logged yet means it
+  // waits for its verdict in the tile, and a logged error with the tile's rpl_req still high means it replays.
   localparam int WINDOW_NONE        = 0;
   localparam int WINDOW_PIPELINE    = 1;
   localparam int WINDOW_REPLAY      = 2;
   localparam int REWRITE_EDGES_LOW  = 3;
   localparam int REWRITE_EDGES_HIGH = 5;
-
-  bit mark_watch;
-  int mark_tile;
-  int mark_beat;        // RUN beats the tile took before the marked one
-  bit mark_captured;
-  int mark_edges;
-  bit mark_failed;
-  int mark_fail_edges;
-  bit rewrite_watch;
-  int rewrite_window;
-  int rewrite_edges;
-
-  always @(posedge clk) begin
-    if (mark_watch) begin
-      if (!dut.tile_freeze[mark_tile]) begin
-        if (mark_captured) begin
-          mark_edges <= mark_edges + 1;
-        end else if (dut.bc_valid[mark_tile] && dut.bc_inject[mark_tile]) begin
-          mark_captured <= 1'b1;
-          mark_edges <= 0;
-        end else if (dut.bc_valid[mark_tile]) begin
-          mark_beat <= mark_beat + 1;
-        end
-        if (mark_failed) begin
-          mark_fail_edges <= mark_fail_edges + 1;
-        end
-      end
-      if (mark_captured && !mark_failed && dut.rpl_req[mark_tile]) begin
-        mark_failed <= 1'b1;
-        mark_fail_edges <= dut.tile_freeze[mark_tile] ? 0 : 1;
-      end
-
-      if (rewrite_watch && dut.inject_write) begin
-        rewrite_watch <= 1'b0;
-        rewrite_edges <= mark_failed ? mark_fail_edges : mark_edges;
-        if (!dut.tile_freeze[mark_tile] || dut.tile_fatal[mark_tile]) begin
-          rewrite_window <= WINDOW_NONE;
-        end else if (mark_captured && !mark_failed && mark_edges < 7) begin
-          rewrite_window <= WINDOW_PIPELINE;
-        end else if (mark_failed && mark_fail_edges < 8) begin
-          rewrite_window <= WINDOW_REPLAY;
-        end else begin
-          rewrite_window <= WINDOW_NONE;
-        end
-      end
-    end
-  end
 
   // A gapless RUN job with res_ready low. The stream starts `offset` cycles after a reg_clk edge and the first
   // INJECT is written `edges` reg_clk edges later, so each offset marks an earlier beat. INJECT is read and
@@ -2369,12 +2320,6 @@ module rufiji_dpa_tb;
     end
     @(posedge reg_clk);
     wait_cycles(offset);
-    mark_tile = tile;
-    mark_beat = 0;
-    mark_captured = 1'b0;
-    mark_failed = 1'b0;
-    rewrite_window = WINDOW_NONE;
-    mark_watch = 1'b1;
     resume_stream();
     repeat (edges) @(posedge reg_clk);
     arm_injection(tile, first_lane, first_site, 1'b0);
@@ -2386,15 +2331,24 @@ module rufiji_dpa_tb;
       fail($sformatf("%s: INJECT reads 0x%08h during the stall", what, inject));
     end
     used = !inject[0];
-    rewrite_watch = 1'b1;
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_ERR, err);
     reg_write(ADDR_INJECT, inject_word(tile, second_lane, second_site, 1'b0) & ~32'h1);
     wait_cycles(30);
     ready_mode = READY_HIGH;
-    window = used ? rewrite_window : WINDOW_NONE;
+    if (!used || status[2]) begin
+      window = WINDOW_NONE;
+    end else if (err == 32'd0) begin
+      window = WINDOW_PIPELINE;
+    end else if (status[8 + tile]) begin
+      window = WINDOW_REPLAY;
+    end else begin
+      window = WINDOW_NONE;
+    end
     case (window)
-      WINDOW_PIPELINE: where = $sformatf("beat %0d frozen at edge %0d after its capture", mark_beat, rewrite_edges);
-      WINDOW_REPLAY: where = $sformatf("beat %0d frozen at edge %0d of its replay", mark_beat, rewrite_edges);
-      default: where = used ? $sformatf("beat %0d not frozen in the tile", mark_beat) : "arm unused";
+      WINDOW_PIPELINE: where = "marked beat before its verdict";
+      WINDOW_REPLAY: where = "marked beat in its replay";
+      default: where = used ? "marked beat past its replay" : "arm unused";
     endcase
 
     // job drained or array fatal
@@ -2405,7 +2359,6 @@ module rufiji_dpa_tb;
         fail($sformatf("%s: STATUS stays 0x%08h", what, status));
       end
     end while (!status[2] && status[1:0] != 2'b00);
-    mark_watch = 1'b0;
     wait_cycles(20);
     reg_read(ADDR_STATUS, status);
     reg_read(ADDR_ERR, err);
