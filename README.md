@@ -11,8 +11,8 @@ that sees a mismatch replays its unverified beats from its own buffers.
 
 ![routed tile, the notch at the lower right](runs/tile_routed.png)
 
-**The tile is signed off on the present RTL (SIGNOFF PASS, tile-eco-8); the top is not.** Two
-faults were mended in the RTL after the last sign-off of both levels, and the layout is being
+**The tile is signed off on the present RTL (SIGNOFF PASS, tile-eco-10); the top is not.** Four
+faults were mended in the RTL after the last sign-off of both levels, and the top's layout is being
 built again on it:
 - The register front end learns of a core reset through a reset synchronizer of its own in
   `reg_clk`. An access that rst_n meets before `reg_ack` rises is dropped and issued again once
@@ -21,15 +21,21 @@ built again on it:
 - The tile takes `cfg_*` on the ungated `clk`, so that `INJECT` written during an output freeze
   reaches the tile before the first beat that the freeze releases (`test=fatal` arms every site
   during a freeze).
+- The tile takes the injection site, lane and mode only while no marked beat waits in it for its
+  verdict, so a later `INJECT` write cannot change the fault of a beat already in the tile
+  (`test=fatal` rewrites `INJECT` in 126 cases with the marked beat frozen before its verdict or
+  in its replay).
+- The notch relays the report of a fatal error that a tile raises as its own freeze takes hold,
+  so that injection site 14 counts twice in `RPL_COUNT` at every timing.
 
 The hand-off SDC of both levels is now the constraints that sign-off times, one file per mode.
 
-The tile is routed to GDS on the present RTL (tile-route-8, 0 router markers) and its ECO
-(tile-eco-8, 124 threshold-voltage swaps) passes every check of `signoff run` (setup +5.0 ps,
-hold +2.5 ps, port-register skew 41.1 ps, clock slew at TT 58.6 ps). The top was built on it up
-to global routing (top-route-13), where the flow's repair crashed with a segmentation fault in
-detailed placement (the global router's incremental callback), so the top has no layout on the
-present RTL. The top's figures below
+The tile is routed to GDS on the present RTL (tile-route-9, 0 router markers) and its ECO
+(tile-eco-10, 125 threshold-voltage swaps) passes every check of `signoff run` (setup +5.1 ps,
+hold +4.1 ps, port-register skew 43.3 ps, clock slew at TT 39.8 ps). The top's repair at global
+routing, which crashed on top-route-13, now completes (top-grt-14). top-route-14 reached detailed
+routing on the tile's views before its last ECO and was stopped there, so the top has no layout on
+the present RTL. The top's figures below
 are of top-eco-10, built on the RTL before the mends (commit 890b850) with the tile of tile-eco-3;
 that run's databases were lost with the machine. On it:
 - setup (+2.0 ps at SS), hold (+7.8 ps at FF), slew and the port-register skew (38.1 ps against
@@ -81,15 +87,15 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained RUN job | 192 MACs a cycle | 192.00 | bench `test=workload` |
-| RTL coverage, all runs | 90% of lines and branches | top 99.8% and 99.3%, tile 99.6% and 98.7% | signoff coverage, both configurations (top: CI on commit 33ebd60; tile: tile-eco-8 sign-off) |
-| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20, tile 29 of 30 and 19 of 20 | signoff mutants, both configurations (top: CI on commit 770e877, with the access-time check of `test=jobs`, which catches 33ebd60's survivor in the register front end; tile: tile-eco-8 sign-off; the top's two survivors are equivalent, runs/runs.rst) |
-| Tile setup slack at SS, at sign-off | >= 0 | +5.0 ps, met after 124 threshold-voltage swaps (tile-eco-7: +7.5 ps, 136) | tile-eco-8 sign-off |
-| Tile hold, both modes, slow and fast corners | >= 0 | met (+2.5 ps; tile-eco-3 +10.0 ps) | tile-eco-8 sign-off |
-| Tile port-register skew | 5% of the period (44.45 ps) | 41.1 ps at SS (`inj_persist`), met; clock slew at TT 58.6 ps against 60 ps, met (tile-eco-7: 49.2 ps and 60.2 ps, open) | tile-eco-8 sign-off |
-| Tile routing, sign-off's own checker | no markers | none (the router's count 0 after seven passes); 59 with the platform's tracks (tile-route-4) | tile-eco-8 sign-off |
-| Tile static IR drop at the power-virus load | <= 0.8% | VDD 0.28%, VSS 0.23% at 15.9 mW | tile-eco-8 sign-off |
+| RTL coverage, all runs | 90% of lines and branches | top 99.8% and 99.3%, tile 99.6% and 98.7% | signoff coverage, both configurations (top: CI on commit 33ebd60; tile: tile-eco-10 sign-off) |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20, tile 29 of 30 and 19 of 20 | signoff mutants, both configurations (top: CI on commit 770e877, with the access-time check of `test=jobs`, which catches 33ebd60's survivor in the register front end; tile: tile-eco-10 sign-off; the top's two survivors are equivalent, runs/runs.rst) |
+| Tile setup slack at SS, at sign-off | >= 0 | +5.1 ps, met after 125 threshold-voltage swaps (tile-eco-8: +5.0 ps, 124) | tile-eco-10 sign-off |
+| Tile hold, both modes, slow and fast corners | >= 0 | met (+4.1 ps; tile-eco-8 +2.5 ps) | tile-eco-10 sign-off |
+| Tile port-register skew | 5% of the period (44.45 ps) | 43.3 ps at SS (`inj_lane[1]`), met; clock slew at TT 39.8 ps against 60 ps, met (tile-eco-9: 55.2 ps, open, before the register tree's last four buffers took SL) | tile-eco-10 sign-off |
+| Tile routing, sign-off's own checker | no markers | none (the router's count 0 after five passes); 59 with the platform's tracks (tile-route-4) | tile-eco-10 sign-off |
+| Tile static IR drop at the power-virus load | <= 0.8% | VDD 0.31%, VSS 0.31% at 16.3 mW | tile-eco-10 sign-off |
 | Tile's own drop at its clock buffers and gates, 1.25 x | <= 0.7% | VDD 0.24%, VSS 0.32% | `make own-ir`, tile-eco-3 |
-| Tile gate-level simulation | pass | pass | tile-eco-8 sign-off |
+| Tile gate-level simulation | pass | pass | tile-eco-10 sign-off |
 | Top gate-level simulation | pass | pass, nine tests with four power-up settings each (two seeds failed on top-eco-8, when the tile's checks armed on a power-up value) | top-eco-10 sign-off |
 | Top setup slack at SS, placed | >= -45 ps | +0.9 ps after repair | top-route-4 |
 | Top setup slack at SS, after the tree | >= 0 | -7.6 ps after bounded repair on the pipelined RTL (-164.5 ps on the frozen RTL), open | top-route-4 (top-route-3) |
