@@ -33,8 +33,9 @@ The hand-off SDC of both levels is now the constraints that sign-off times, one 
 The tile is routed to GDS on the present RTL (tile-route-9, 0 router markers) and its ECO
 (tile-eco-10, 125 threshold-voltage swaps) passes every check of `signoff run` (setup +5.1 ps,
 hold +4.1 ps, port-register skew 43.3 ps, clock slew at TT 39.8 ps). The top's repair at global
-routing, which crashed on top-route-13, now completes (top-grt-14). top-route-14 reached detailed
-routing on the tile's views before its last ECO and was stopped there, so the top has no layout on
+routing, which crashed on top-route-13, now completes (top-grt-14). top-route-15, on tile-eco-10's
+views, ended global routing with setup -17.3 ps, hold -2.0 ps and no overflow, and was stopped in
+its sixth pass of detailed routing (1,577 markers after the fifth), so the top has no layout on
 the present RTL. The top's figures below
 are of top-eco-10, built on the RTL before the mends (commit 890b850) with the tile of tile-eco-3;
 that run's databases were lost with the machine. On it:
