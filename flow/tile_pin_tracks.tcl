@@ -1,7 +1,9 @@
 # PINS ON TRACKS
-# Sourced by tile_pins.tcl once the pins are placed. Every signal pin's centre line must lie on a
-# track of its layer (tile_tracks.tcl), or the router reaches the pin only by a via. On the tile's
+# Sourced by tile_pins.tcl and top_pins.tcl once the pins are placed, with pin_track_level naming
+# the level (Tile by default). Every signal pin's centre line must lie on a track of its layer
+# (tile_tracks.tcl, top_tracks.tcl), or the router reaches the pin only by a via. On the tile's
 # placed database of a run with the platform's tracks it fails on all 161 pins.
+set pin_track_level [expr {[info exists ::pin_track_level] ? $::pin_track_level : "Tile"}]
 set block [ord::get_db_block]
 set off_track {}
 foreach bterm [$block getBTerms] {
@@ -24,6 +26,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {[llength $off_track] > 0} {
-  error "Tile pins off their layer's tracks: [llength $off_track], first [lrange $off_track 0 4]"
+  error "$pin_track_level pins off their layer's tracks: [llength $off_track], first [lrange $off_track 0 4]"
 }
 puts "Pins on their layer's tracks: all"

@@ -36,14 +36,22 @@ proc ports_matching {patterns} {
   return [lmap entry [lsort -index 0 $found] {lindex $entry 1}]
 }
 
-# Pins spread evenly between two points of the south edge, on whole M5 tracks
+# Pins spread evenly between two points of the south edge, each centred on an M5 track
+# (top_tracks.tcl lays that grid on the tiles' pins). place_pin keeps the location it is given, so
+# the first pin goes to the first track at or after the span's start and the step is a whole number
+# of pitches; pins off their track leave the router no access on the track (DRT-0422).
 proc place_span {names from to} {
-  set track [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer M5] getPitch]]
-  set step [expr {max(1, int(($to - $from) / [llength $names] / $track)) * $track}]
-  set position $from
+  set block [ord::get_db_block]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  lassign [$grid getGridPatternX 0] origin count pitch
+  set start [ord::microns_to_dbu $from]
+  set first [expr {$origin + (($start - $origin + $pitch - 1) / $pitch) * $pitch}]
+  set tracks [expr {max(1, ([ord::microns_to_dbu $to] - $first) / [llength $names] / $pitch)}]
+  set position $first
   foreach name $names {
-    place_pin -pin_name $name -layer M5 -location [list $position 0.12] -pin_size {0.024 0.24}
-    set position [expr {$position + $step}]
+    place_pin -pin_name $name -layer M5 -location [list [ord::dbu_to_microns $position] 0.12] \
+      -pin_size {0.024 0.24}
+    set position [expr {$position + $tracks * $pitch}]
   }
 }
 
@@ -59,3 +67,6 @@ place_span $west 2.0 [expr {$centre - $half_spine - 1.0}]
 place_span $clocks $centre [expr {$centre + 1.0}]
 place_span $east [expr {$centre + $half_spine + 1.0}] [expr {$width - 2.0}]
 puts "South edge: [llength $west] ports west, [llength $east] east, clock at the spine"
+
+set ::pin_track_level Top
+source $::env(FLOW_DIR)/tile_pin_tracks.tcl

@@ -34,9 +34,10 @@ The tile is routed to GDS on the present RTL (tile-route-9, 0 router markers) an
 (tile-eco-10, 125 threshold-voltage swaps) passes every check of `signoff run` (setup +5.1 ps,
 hold +4.1 ps, port-register skew 43.3 ps, clock slew at TT 39.8 ps). The top's repair at global
 routing, which crashed on top-route-13, now completes (top-grt-14). top-route-15, on tile-eco-10's
-views, ended global routing with setup -17.3 ps, hold -2.0 ps and no overflow, and was stopped in
-its sixth pass of detailed routing (1,577 markers after the fifth), so the top has no layout on
-the present RTL. The top's figures below
+views, ended global routing with setup -17.3 ps, hold -2.0 ps and no overflow, and left 1,577
+markers after five passes of detailed routing, with every one of the top's ports off its M5 track.
+The ports now lie on their tracks, and top-route-16 lays the top out again from the floorplan, so
+the top has no layout on the present RTL. The top's figures below
 are of top-eco-10, built on the RTL before the mends (commit 890b850) with the tile of tile-eco-3;
 that run's databases were lost with the machine. On it:
 - setup (+2.0 ps at SS), hold (+7.8 ps at FF), slew and the port-register skew (38.1 ps against
@@ -139,7 +140,7 @@ seen failing on its bad case in `tests/cases` (`make own-bad`, in CI).
 | Four-state reset check (Icarus) | `make fourstate` | `make fourstate-bad` |
 | The tile's unit bench with its assertions (lanes in step, replay beats), in CI | `make tile-checks` | `make tile-checks-bad` |
 | Floorplan and scan targets of the placed tile | `make -f flow/flow.mk ci-place` | `ci-floorplan-bad`, `ci-place-bad` |
-| Tile signal pins on their layer's routing tracks (`flow/tile_pin_tracks.tcl`, in the tile's pin placement) | `make -f flow/flow.mk flow-place` | `make -f flow/flow.mk tile-pin-tracks-bad` |
+| Signal pins of the tile and the top on their layer's routing tracks (`flow/tile_pin_tracks.tcl`, in each level's pin placement) | `make -f flow/flow.mk flow-place`, `make -f flow/flow.mk DESIGN=rufiji_dpa flow-place` | `make -f flow/flow.mk tile-pin-tracks-bad` (the tile's placed database with its M5 tracks moved; the top's use of the check failed once on top-route-15's floorplan, runs/runs.rst) |
 
 Two checks of the signoff command cannot serve the design, and their rows in `signoff/pending`
 start with `tool:`. Both take each tile as its bounding box, which covers the notch where the
