@@ -36,8 +36,10 @@ hold +4.1 ps, port-register skew 43.3 ps, clock slew at TT 39.8 ps). The top's r
 routing, which crashed on top-route-13, now completes (top-grt-14). top-route-15, on tile-eco-10's
 views, ended global routing with setup -17.3 ps, hold -2.0 ps and no overflow, and left 1,577
 markers after five passes of detailed routing, with every one of the top's ports off its M5 track.
-The ports now lie on their tracks, and top-route-16 lays the top out again from the floorplan, so
-the top has no layout on the present RTL. The top's figures below
+The ports now lie on their tracks. top-route-16 laid the top out again from the floorplan
+(setup -63.5 ps and hold +6.9 ps at global routing, 23,314 markers after the first pass of
+detailed routing against 25,123) and was stopped in its second pass, so the top has no layout on
+the present RTL. The top's figures below
 are of top-eco-10, built on the RTL before the mends (commit 890b850) with the tile of tile-eco-3;
 that run's databases were lost with the machine. On it:
 - setup (+2.0 ps at SS), hold (+7.8 ps at FF), slew and the port-register skew (38.1 ps against
