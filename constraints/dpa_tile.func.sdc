@@ -51,8 +51,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # status, gathered across the array within one cycle
 set_output_delay {*}$outside -max 700 [get_ports rpl_req]
 set_output_delay {*}$outside -min 0 [get_ports rpl_req]
-set_output_delay {*}$outside -max 600 [get_ports {fatal busy err_*}]
-set_output_delay {*}$outside -min 0 [get_ports {fatal busy err_*}]
+set_output_delay {*}$outside -max 600 [get_ports {fatal busy inj_held err_*}]
+set_output_delay {*}$outside -min 0 [get_ports {fatal busy inj_held err_*}]
 
 # results, captured by the notch collector
 set_output_delay {*}$outside -max 600 [get_ports rs_*]

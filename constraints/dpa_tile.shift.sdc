@@ -23,5 +23,5 @@ set outside [at_mean_arrival clk]
 
 set_input_delay {*}$outside -max 3000 [get_ports {bc_* cfg_* rst freeze scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {bc_* cfg_* rst freeze scan_en scan_in*}]
-set_output_delay {*}$outside -max 3000 [get_ports {rpl_req fatal busy err_* rs_* scan_out*}]
-set_output_delay {*}$outside -min 0 [get_ports {rpl_req fatal busy err_* rs_* scan_out*}]
+set_output_delay {*}$outside -max 3000 [get_ports {rpl_req fatal busy inj_held err_* rs_* scan_out*}]
+set_output_delay {*}$outside -min 0 [get_ports {rpl_req fatal busy inj_held err_* rs_* scan_out*}]

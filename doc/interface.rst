@@ -302,17 +302,15 @@ while ``STATUS`` bit 2 (fatal) stays set. Where several tiles report in one
 cycle, the lower tile number is taken as the earlier error.
 
 ``INJECT`` corrupts one site of one lane of one tile. With ``persistent`` low,
-the next RUN beat broadcast to the tile after ``arm`` was written carries the
-fault, and ``arm`` then clears itself. A replay of that beat runs clean. With
+the next RUN beat broadcast to the tile after ``arm`` was written, and after
+the tile holds no earlier marked beat, carries the fault, and ``arm`` then
+clears itself. A replay of that beat runs clean. With
 ``persistent`` high, every RUN beat carries the fault while ``arm`` is set,
 replays included, so the tile reaches its replay limit and turns fatal. A write
 to ``INJECT`` while a replay runs takes effect on the first beat broadcast
 after the hold ends. A marked beat keeps the fault of the ``INJECT`` value it
 was marked under until its verdict passes, also when ``INJECT`` is written
-meanwhile. A tile takes a new site, lane or mode only while it holds no marked
-beat, so a beat marked while an earlier marked beat still waits in the same
-tile (during a freeze, or with ``persistent`` high) takes the earlier beat's
-fault. A lane of ``LANES`` or above makes no fault at sites 0 to
+meanwhile, and each arm makes its own site's fault. A lane of ``LANES`` or above makes no fault at sites 0 to
 13. Sites 14 and 15 ignore the lane.
 
 .. list-table::
@@ -553,6 +551,11 @@ comes from a register.
      - out
      - 1
      - a beat is unverified, in flight or not yet read out
+   * - ``inj_held``
+     - out
+     - 1
+     - registered: at the edge before, a beat in the replay buffer carried the
+       injection mark
    * - ``err_valid``, ``err_kind``, ``err_lane``
      - out
      - 1, 4, 2
@@ -571,12 +574,15 @@ The tile registers ``cfg_*`` on the ungated ``clk``. They must be stable from
 at least two ``clk`` edges before the edge at which the port register takes the
 first beat that uses them, and frozen edges count. ``cfg_ref_exp`` changes only
 while ``busy`` is low. The tile takes ``cfg_inj_site``, ``cfg_inj_lane`` and
-``cfg_inj_persist`` only while no beat in its replay buffer carries the mark,
-so a marked beat keeps its fault until its verdict passes, through a freeze and
-every reissue. The notch registers the
-``INJECT`` fields one edge after the write, and the mark on ``bc_inject``
-follows one edge later, so ``INJECT`` may be written at any time, also during a
-freeze.
+``cfg_inj_persist`` only at an edge at which no beat in its replay buffer
+carries the mark, and ``inj_held`` registers that condition one edge later, so
+a marked beat keeps its fault until its verdict passes, through a freeze and
+every reissue. A beat may be marked on ``bc_inject`` only after an edge at
+which ``inj_held`` was low, ``cfg_inj_*`` had held the arm's fields for two
+edges and the arm was set, and while the same arm stays set. The notch
+registers the ``INJECT`` fields one edge after the write and the arm one edge
+later, and marks no beat until such an edge has passed, so
+``INJECT`` may be written at any time, also during a freeze.
 
 The weight buffer has no reset, so a RUN job before the first LOAD after reset
 gives undefined results. ``rs_valid`` is high for one unfrozen cycle per

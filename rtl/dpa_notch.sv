@@ -51,6 +51,7 @@ module dpa_notch #(
   input  logic        tile_rpl_req,
   input  logic        tile_fatal,
   input  logic        tile_busy,
+  input  logic        tile_inj_held,
   input  logic        tile_err_valid,
   input  logic [3:0]  tile_err_kind,
   input  logic [1:0]  tile_err_lane,
@@ -69,7 +70,8 @@ module dpa_notch #(
   output logic [3:0]  err_kind,
   output logic [1:0]  err_lane,
   output logic        fatal,
-  output logic        pending
+  output logic        pending,
+  output logic        inject_free         // the tile has taken the armed INJECT fields
 );
 
   localparam int RUN_RESULTS = 8 * LANES;
@@ -158,26 +160,35 @@ module dpa_notch #(
   assign bc_spar   = ~^{bc_load, bc_lane, bc_word, bc_first, bc_last, bc_inject};
 
   // INJECTION MARK
-  // The mark goes on the first RUN beat released after the enable arrives.
-  // The sequencer keeps the same state to clear a one-shot arm.
+  // An arm reaches the notch two edges after its write, one edge after its
+  // fields. The mark waits until the tile has taken those fields, at an edge
+  // with no marked beat in its replay buffer, and then goes on the next RUN
+  // beat released. The sequencer keeps the same state to clear a one-shot arm.
   logic inject_armed;
   logic inject_used;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       inject_armed <= 1'b0;
+      inject_free  <= 1'b0;
       inject_used  <= 1'b0;
     end else begin
       inject_armed <= inject_enable;
       if (!inject_armed) begin
+        inject_free <= 1'b0;
         inject_used <= 1'b0;
-      end else if (released & ~t2_load) begin
-        inject_used <= 1'b1;
+      end else begin
+        if (!tile_inj_held) begin
+          inject_free <= 1'b1;
+        end
+        if (inject_free & released & ~t2_load) begin
+          inject_used <= 1'b1;
+        end
       end
     end
   end
 
-  assign bc_inject = inject_armed & (cfg_inj_persist | ~inject_used) & ~t2_load;
+  assign bc_inject = inject_armed & inject_free & (cfg_inj_persist | ~inject_used) & ~t2_load;
 
   // JOB CONFIGURATION
   always_ff @(posedge clk) begin

@@ -28,6 +28,7 @@ module dpa_sequencer #(
   input  logic        freeze_global,
   input  logic [7:0]  notch_pending,
   input  logic [7:0]  notch_fatal,
+  input  logic [7:0]  inject_free,        // each notch's tile has taken the armed INJECT fields
   input  logic        port_error,
   input  logic        quantizer_busy,
 
@@ -331,7 +332,8 @@ module dpa_sequencer #(
 
   // INJECTION
   // Every write leaves the tile enables low for one cycle, so the notches see
-  // each arm as a new one.
+  // each arm as a new one. fired mirrors the armed notch's mark, which waits
+  // for inject_free.
   logic       inject_arm;
   logic [2:0] inject_tile;
   logic       arm_next;
@@ -340,7 +342,8 @@ module dpa_sequencer #(
   logic       mirror_persist;
   logic       fired;
 
-  assign fired    = mirror_armed & (mirror_persist | ~mirror_used) & t2_valid & ~t2_load & advance;
+  assign fired    = mirror_armed & inject_free[inject_tile] & (mirror_persist | ~mirror_used) & t2_valid & ~t2_load
+                  & advance;
   assign arm_next = inject_write ? write_data[0] : (inject_arm & ~(fired & ~mirror_persist));
 
   always_ff @(posedge clk) begin
@@ -375,7 +378,7 @@ module dpa_sequencer #(
       mirror_persist <= inject_persist;
       if (!mirror_armed) begin
         mirror_used <= 1'b0;
-      end else if (t2_valid & ~t2_load & advance) begin
+      end else if (inject_free[inject_tile] & t2_valid & ~t2_load & advance) begin
         mirror_used <= 1'b1;
       end
     end

@@ -28,6 +28,7 @@ module dpa_tile
   output logic        rpl_req,
   output logic        fatal,
   output logic        busy,
+  output logic        inj_held,
   output logic        err_valid,
   output logic [3:0]  err_kind,
   output logic [1:0]  err_lane,
@@ -67,7 +68,8 @@ module dpa_tile
   // On the ungated clock, so that cfg_* written during a freeze are taken
   // before the first beat that the freeze releases. The injection fields are
   // held while a marked beat waits for its verdict or replays, because its
-  // fault acts at every stage it passes and again at each reissue.
+  // fault acts at every stage it passes and again at each reissue. inj_held
+  // tells the notch, which marks no beat until the tile has taken the fields.
   logic [8:0] ref_exp;
   logic [3:0] inj_site;
   logic [1:0] inj_lane;
@@ -81,6 +83,12 @@ module dpa_tile
       inj_lane    <= cfg_inj_lane;
       inj_persist <= cfg_inj_persist;
     end
+  end
+
+  // inj_held leaves the tile from a register: low after an edge at which the
+  // tile took cfg_inj_*.
+  always_ff @(posedge clk) begin
+    inj_held <= holds_inject;
   end
 
   // PORT REGISTER

@@ -100,6 +100,7 @@ module rufiji_dpa (
   logic [7:0]  rpl_req;
   logic [7:0]  tile_fatal;
   logic        tile_busy   [8];
+  logic [7:0]  inj_held;
   logic        err_valid   [8];
   logic [3:0]  err_kind    [8];
   logic [1:0]  err_lane    [8];
@@ -120,6 +121,7 @@ module rufiji_dpa (
   logic [15:0]  relay_err_lane;
   logic [7:0]   relay_fatal;
   logic [7:0]   relay_pending;
+  logic [7:0]   inject_free;
 
   // REPLAY GATHER
   // The OR of every rpl_req reaches all hold registers in one cycle.
@@ -274,6 +276,7 @@ module rufiji_dpa (
     .freeze_global   (freeze_global),
     .notch_pending   (relay_pending),
     .notch_fatal     (relay_fatal),
+    .inject_free     (inject_free),
     .port_error      (port_error),
     .quantizer_busy  (quantizer_busy),
     .job_start       (job_start),
@@ -342,6 +345,7 @@ module rufiji_dpa (
     .tile_rpl_req    (rpl_req[0]),
     .tile_fatal      (tile_fatal[0]),
     .tile_busy       (tile_busy[0]),
+    .tile_inj_held   (inj_held[0]),
     .tile_err_valid  (err_valid[0]),
     .tile_err_kind   (err_kind[0]),
     .tile_err_lane   (err_lane[0]),
@@ -358,7 +362,8 @@ module rufiji_dpa (
     .err_kind        (relay_err_kind[0 +: 4]),
     .err_lane        (relay_err_lane[0 +: 2]),
     .fatal           (relay_fatal[0]),
-    .pending         (relay_pending[0])
+    .pending         (relay_pending[0]),
+    .inject_free     (inject_free[0])
   );
 
   dpa_tile u_tile_0 (
@@ -386,6 +391,7 @@ module rufiji_dpa (
     .rpl_req         (rpl_req[0]),
     .fatal           (tile_fatal[0]),
     .busy            (tile_busy[0]),
+    .inj_held        (inj_held[0]),
     .err_valid       (err_valid[0]),
     .err_kind        (err_kind[0]),
     .err_lane        (err_lane[0]),
@@ -442,6 +448,7 @@ module rufiji_dpa (
     .tile_rpl_req    (rpl_req[1]),
     .tile_fatal      (tile_fatal[1]),
     .tile_busy       (tile_busy[1]),
+    .tile_inj_held   (inj_held[1]),
     .tile_err_valid  (err_valid[1]),
     .tile_err_kind   (err_kind[1]),
     .tile_err_lane   (err_lane[1]),
@@ -458,7 +465,8 @@ module rufiji_dpa (
     .err_kind        (relay_err_kind[4 +: 4]),
     .err_lane        (relay_err_lane[2 +: 2]),
     .fatal           (relay_fatal[1]),
-    .pending         (relay_pending[1])
+    .pending         (relay_pending[1]),
+    .inject_free     (inject_free[1])
   );
 
   dpa_tile u_tile_1 (
@@ -486,6 +494,7 @@ module rufiji_dpa (
     .rpl_req         (rpl_req[1]),
     .fatal           (tile_fatal[1]),
     .busy            (tile_busy[1]),
+    .inj_held        (inj_held[1]),
     .err_valid       (err_valid[1]),
     .err_kind        (err_kind[1]),
     .err_lane        (err_lane[1]),
@@ -542,6 +551,7 @@ module rufiji_dpa (
     .tile_rpl_req    (rpl_req[2]),
     .tile_fatal      (tile_fatal[2]),
     .tile_busy       (tile_busy[2]),
+    .tile_inj_held   (inj_held[2]),
     .tile_err_valid  (err_valid[2]),
     .tile_err_kind   (err_kind[2]),
     .tile_err_lane   (err_lane[2]),
@@ -558,7 +568,8 @@ module rufiji_dpa (
     .err_kind        (relay_err_kind[8 +: 4]),
     .err_lane        (relay_err_lane[4 +: 2]),
     .fatal           (relay_fatal[2]),
-    .pending         (relay_pending[2])
+    .pending         (relay_pending[2]),
+    .inject_free     (inject_free[2])
   );
 
   dpa_tile u_tile_2 (
@@ -586,6 +597,7 @@ module rufiji_dpa (
     .rpl_req         (rpl_req[2]),
     .fatal           (tile_fatal[2]),
     .busy            (tile_busy[2]),
+    .inj_held        (inj_held[2]),
     .err_valid       (err_valid[2]),
     .err_kind        (err_kind[2]),
     .err_lane        (err_lane[2]),
@@ -642,6 +654,7 @@ module rufiji_dpa (
     .tile_rpl_req    (rpl_req[3]),
     .tile_fatal      (tile_fatal[3]),
     .tile_busy       (tile_busy[3]),
+    .tile_inj_held   (inj_held[3]),
     .tile_err_valid  (err_valid[3]),
     .tile_err_kind   (err_kind[3]),
     .tile_err_lane   (err_lane[3]),
@@ -658,7 +671,8 @@ module rufiji_dpa (
     .err_kind        (relay_err_kind[12 +: 4]),
     .err_lane        (relay_err_lane[6 +: 2]),
     .fatal           (relay_fatal[3]),
-    .pending         (relay_pending[3])
+    .pending         (relay_pending[3]),
+    .inject_free     (inject_free[3])
   );
 
   dpa_tile u_tile_3 (
@@ -686,6 +700,7 @@ module rufiji_dpa (
     .rpl_req         (rpl_req[3]),
     .fatal           (tile_fatal[3]),
     .busy            (tile_busy[3]),
+    .inj_held        (inj_held[3]),
     .err_valid       (err_valid[3]),
     .err_kind        (err_kind[3]),
     .err_lane        (err_lane[3]),
@@ -742,6 +757,7 @@ module rufiji_dpa (
     .tile_rpl_req    (rpl_req[4]),
     .tile_fatal      (tile_fatal[4]),
     .tile_busy       (tile_busy[4]),
+    .tile_inj_held   (inj_held[4]),
     .tile_err_valid  (err_valid[4]),
     .tile_err_kind   (err_kind[4]),
     .tile_err_lane   (err_lane[4]),
@@ -758,7 +774,8 @@ module rufiji_dpa (
     .err_kind        (relay_err_kind[16 +: 4]),
     .err_lane        (relay_err_lane[8 +: 2]),
     .fatal           (relay_fatal[4]),
-    .pending         (relay_pending[4])
+    .pending         (relay_pending[4]),
+    .inject_free     (inject_free[4])
   );
 
   dpa_tile u_tile_4 (
@@ -786,6 +803,7 @@ module rufiji_dpa (
     .rpl_req         (rpl_req[4]),
     .fatal           (tile_fatal[4]),
     .busy            (tile_busy[4]),
+    .inj_held        (inj_held[4]),
     .err_valid       (err_valid[4]),
     .err_kind        (err_kind[4]),
     .err_lane        (err_lane[4]),
@@ -842,6 +860,7 @@ module rufiji_dpa (
     .tile_rpl_req    (rpl_req[5]),
     .tile_fatal      (tile_fatal[5]),
     .tile_busy       (tile_busy[5]),
+    .tile_inj_held   (inj_held[5]),
     .tile_err_valid  (err_valid[5]),
     .tile_err_kind   (err_kind[5]),
     .tile_err_lane   (err_lane[5]),
@@ -858,7 +877,8 @@ module rufiji_dpa (
     .err_kind        (relay_err_kind[20 +: 4]),
     .err_lane        (relay_err_lane[10 +: 2]),
     .fatal           (relay_fatal[5]),
-    .pending         (relay_pending[5])
+    .pending         (relay_pending[5]),
+    .inject_free     (inject_free[5])
   );
 
   dpa_tile u_tile_5 (
@@ -886,6 +906,7 @@ module rufiji_dpa (
     .rpl_req         (rpl_req[5]),
     .fatal           (tile_fatal[5]),
     .busy            (tile_busy[5]),
+    .inj_held        (inj_held[5]),
     .err_valid       (err_valid[5]),
     .err_kind        (err_kind[5]),
     .err_lane        (err_lane[5]),
@@ -942,6 +963,7 @@ module rufiji_dpa (
     .tile_rpl_req    (rpl_req[6]),
     .tile_fatal      (tile_fatal[6]),
     .tile_busy       (tile_busy[6]),
+    .tile_inj_held   (inj_held[6]),
     .tile_err_valid  (err_valid[6]),
     .tile_err_kind   (err_kind[6]),
     .tile_err_lane   (err_lane[6]),
@@ -958,7 +980,8 @@ module rufiji_dpa (
     .err_kind        (relay_err_kind[24 +: 4]),
     .err_lane        (relay_err_lane[12 +: 2]),
     .fatal           (relay_fatal[6]),
-    .pending         (relay_pending[6])
+    .pending         (relay_pending[6]),
+    .inject_free     (inject_free[6])
   );
 
   dpa_tile u_tile_6 (
@@ -986,6 +1009,7 @@ module rufiji_dpa (
     .rpl_req         (rpl_req[6]),
     .fatal           (tile_fatal[6]),
     .busy            (tile_busy[6]),
+    .inj_held        (inj_held[6]),
     .err_valid       (err_valid[6]),
     .err_kind        (err_kind[6]),
     .err_lane        (err_lane[6]),
@@ -1042,6 +1066,7 @@ module rufiji_dpa (
     .tile_rpl_req    (rpl_req[7]),
     .tile_fatal      (tile_fatal[7]),
     .tile_busy       (tile_busy[7]),
+    .tile_inj_held   (inj_held[7]),
     .tile_err_valid  (err_valid[7]),
     .tile_err_kind   (err_kind[7]),
     .tile_err_lane   (err_lane[7]),
@@ -1058,7 +1083,8 @@ module rufiji_dpa (
     .err_kind        (relay_err_kind[28 +: 4]),
     .err_lane        (relay_err_lane[14 +: 2]),
     .fatal           (relay_fatal[7]),
-    .pending         (relay_pending[7])
+    .pending         (relay_pending[7]),
+    .inject_free     (inject_free[7])
   );
 
   dpa_tile u_tile_7 (
@@ -1086,6 +1112,7 @@ module rufiji_dpa (
     .rpl_req         (rpl_req[7]),
     .fatal           (tile_fatal[7]),
     .busy            (tile_busy[7]),
+    .inj_held        (inj_held[7]),
     .err_valid       (err_valid[7]),
     .err_kind        (err_kind[7]),
     .err_lane        (err_lane[7]),

@@ -2465,6 +2465,408 @@ module rufiji_dpa_tb;
              cases, frozen, replays);
   endtask
 
+  // INJECT ARMED AGAIN DURING A FREEZE
+  // A RUN job with op_valid high about one cycle in three and res_ready low. The first one-shot arm marks one of the
+  // last beats taken before the freeze, and a second arm on the same tile is written while the array is frozen. The
+  // second arm must give its own site's response on a later beat, whatever the tile still holds from the first.
+  localparam int SECOND_BLOCKS   = 60;
+  localparam int SECOND_VALID    = 33;
+  localparam int SECOND_FROZEN   = 200;
+  localparam int SECOND_LEAD_MAX = 28;
+  localparam int SECOND_SPAN     = 16;
+  localparam int WINDOW_HIDDEN   = 3;
+  localparam longint unsigned SECOND_VALID_SEED = 64'h3C;
+
+  function automatic logic [31:0] site_entry(input int site, input int tile, input int lane);
+    return log_entry(uniform_kind(site, 1'b0), tile, site >= 14 ? 0 : lane);
+  endfunction
+
+  // Errors that one marked beat makes its tile report. Sites 14 and 15 ignore the lane.
+  function automatic int site_reports(input int site, input int lane);
+    if (site < 14 && lane >= LANES) begin
+      return 0;
+    end
+    return site == 14 ? 2 : 1;
+  endfunction
+
+  task automatic wait_ready_low(input int count, input int limit, input string what);
+    longint start;
+    int low;
+    start = cycle;
+    low = 0;
+    while (low < count) begin
+      @(posedge clk);
+      low = op_ready ? 0 : low + 1;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: op_ready never stays low for %0d cycles", what, count));
+      end
+    end
+  endtask
+
+  // The stream starts a set number of cycles after a reg_clk edge, so that the first INJECT request is raised
+  // `request` cycles after the stream starts. From the stream start the job runs the same way in every case until
+  // the first failed verdict. A negative request runs the job with neither arm and gives the cycle of the last beat
+  // taken before the freeze. The error log, fatal state and replay count must show the first site where its arm
+  // was used and faults, then the second site.
+  task automatic second_arm_case(input int first_site, input int first_lane, input int second_site,
+                                 input int second_lane, input int tile, input int request, inout bit loaded,
+                                 output bit used, output int window, output longint last_taken);
+    longint base;
+    longint received;
+    longint start;
+    logic [31:0] inject;
+    logic [31:0] status;
+    logic [31:0] frozen_status;
+    logic [31:0] frozen_err;
+    logic [31:0] err;
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] count;
+    logic [31:0] expected_first;
+    logic [31:0] expected_last;
+    int first_count;
+    int expected_count;
+    int edges;
+    int offset;
+    real ratio;
+    bit calibrate;
+    bit fatal_site;
+    string what;
+    string where;
+    calibrate = request < 0;
+    what = calibrate ? "freeze with no arm"
+                     : $sformatf("site %0d lane %0d then site %0d lane %0d on tile %0d, first request at cycle %0d",
+                                 first_site, first_lane, second_site, second_lane, tile, request);
+    if (!loaded) begin
+      submit_load(125, 5, 0);
+      wait_drained(20000);
+      loaded = 1'b1;
+    end
+    if (!calibrate) begin
+      reg_write(ADDR_RPL_COUNT + 8'(tile), 32'd0);
+      expected_rpl[tile] = 0;
+    end
+
+    // stream start and first arm
+    ratio = 5.0 / period_ns;
+    edges = 1;
+    offset = 0;
+    if (!calibrate) begin
+      edges = int'($ceil(real'(request) / ratio));
+      if (edges < 1) begin
+        edges = 1;
+      end
+      offset = int'($floor(real'(edges) * ratio - real'(request)));
+    end
+    base = beats_taken;
+    received = blocks_received;
+    ready_mode = READY_LOW;
+    valid_percent = SECOND_VALID;
+    beat_limit = base;
+    submit_run(252, SECOND_BLOCKS, 1'b0, 120, 10, 0);
+    while (!op_ready) begin
+      @(posedge clk);
+    end
+    @(posedge reg_clk);
+    wait_cycles(offset);
+    valid_state = SECOND_VALID_SEED;
+    accept_cycle.delete();
+    accept_time.delete();
+    record_accepts = 1'b1;
+    resume_stream();
+    start = cycle;
+    if (!calibrate) begin
+      repeat (edges - 1) @(posedge reg_clk);
+      arm_injection(tile, first_lane, first_site, 1'b0);
+    end
+
+    // freeze
+    wait_ready_low(SECOND_FROZEN, 4000, what);
+    record_accepts = 1'b0;
+    last_taken = accept_cycle.size() != 0 ? accept_cycle[$] - start : -1;
+    reg_read(ADDR_STATUS, frozen_status);
+    reg_read(ADDR_INJECT, inject);
+    reg_read(ADDR_ERR, frozen_err);
+    first_count = 0;
+    used = 1'b0;
+    if (!calibrate) begin
+      if (inject[31:1] != inject_word(tile, first_lane, first_site, 1'b0) >> 1) begin
+        fail($sformatf("%s: INJECT reads 0x%08h during the freeze", what, inject));
+      end
+      used = !inject[0];
+      first_count = used ? site_reports(first_site, first_lane) : 0;
+    end
+    if (frozen_status != 32'h11
+        && !(first_count != 0 && frozen_status == (32'h19 | (32'h1 << (8 + tile))))) begin
+      fail($sformatf("%s: STATUS 0x%08h during the freeze", what, frozen_status));
+    end
+    if (!used) begin
+      window = WINDOW_NONE;
+    end else if (first_count == 0) begin
+      window = WINDOW_HIDDEN;
+    end else if (frozen_err == 32'd0) begin
+      window = WINDOW_PIPELINE;
+    end else if (frozen_status[8 + tile]) begin
+      window = WINDOW_REPLAY;
+    end else begin
+      window = WINDOW_NONE;
+    end
+    case (window)
+      WINDOW_PIPELINE: where = "marked beat before its verdict";
+      WINDOW_REPLAY: where = "marked beat in its replay";
+      WINDOW_HIDDEN: where = "marked beat with no fault";
+      default: where = used ? "marked beat past its replay" : "first arm unused";
+    endcase
+
+    // second arm, then the release
+    if (!calibrate) begin
+      arm_injection(tile, second_lane, second_site, 1'b0);
+    end
+    wait_cycles(30);
+    ready_mode = READY_HIGH;
+
+    // job drained or array fatal
+    start = cycle;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: STATUS stays 0x%08h", what, status));
+      end
+    end while (!status[2] && status[1:0] != 2'b00);
+    wait_cycles(20);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_ERR, err);
+    reg_read(ADDR_ERR_FIRST, first);
+    reg_read(ADDR_ERR_LAST, last);
+    reg_read(ADDR_RPL_COUNT + 8'(tile), count);
+    $display("fatal: %s, last beat before the freeze at cycle %0d, %s: STATUS 0x%08h, ERR 0x%08h, ERR_FIRST 0x%08h, ERR_LAST 0x%08h, RPL_COUNT%0d %0d",
+             what, last_taken, where, status, err, first, last, tile, count);
+
+    // first site where it faults, then the second site
+    if (calibrate) begin
+      if (status[2] || err != 32'd0 || first != 32'd0 || last != 32'd0) begin
+        fail($sformatf("%s: STATUS 0x%08h, ERR 0x%08h, an error without an arm", what, status, err));
+      end
+    end else begin
+      fatal_site = second_site >= 13;
+      expected_last = site_entry(second_site, tile, second_lane);
+      expected_first = first_count != 0 ? site_entry(first_site, tile, first_lane) : expected_last;
+      expected_count = first_count + site_reports(second_site, second_lane);
+      if (fatal_site && (!status[2] || status[23:16] != 8'(1 << tile) || status[15:8] != 8'(1 << tile)
+                         || status[3:2] != 2'b11 || err[1:0] != 2'b11)) begin
+        fail($sformatf("%s: STATUS 0x%08h, ERR 0x%08h, expected the fatal state of tile %0d", what, status, err, tile));
+      end
+      if (!fatal_site && (status[2] || err != 32'h1)) begin
+        fail($sformatf("%s: STATUS 0x%08h, ERR 0x%08h, expected replays only", what, status, err));
+      end
+      if (first != expected_first || last != expected_last) begin
+        fail($sformatf("%s: ERR_FIRST 0x%08h, ERR_LAST 0x%08h, expected 0x%08h and 0x%08h",
+                       what, first, last, expected_first, expected_last));
+      end
+      if (count != 32'(expected_count)) begin
+        fail($sformatf("%s: RPL_COUNT%0d %0d, expected %0d", what, tile, count, expected_count));
+      end
+      check_injection_spent(what);
+    end
+
+    // recovery by the state seen
+    if (status[2]) begin
+      core_reset(6);
+      wait_cycles(4);
+      loaded = 1'b0;
+    end else begin
+      if (!calibrate) begin
+        expected_rpl[tile] += expected_count;
+      end
+      wait_drained(20000);
+      if (blocks_received - received != (SECOND_BLOCKS * TILES * LANES + BLOCK_RESULTS - 1) / BLOCK_RESULTS) begin
+        fail($sformatf("%s: %0d output blocks received", what, blocks_received - received));
+      end
+      check_replay_count(tile, what);
+      if (err != 32'd0) begin
+        clear_error_log(what);
+      end
+    end
+  endtask
+
+  // A persistent arm on lane 3 of tile 1 marks every RUN beat of a gapless job without a fault. After 59 beats a
+  // one-shot arm on the same tile is written, and it must give its own site's response.
+  task automatic persistent_rewrite_case(input int site, input int lane, input int delay, inout bit loaded);
+    localparam int BLOCKS = 100;
+    localparam int TILE = 1;
+    longint base;
+    longint received;
+    longint start;
+    longint written;
+    logic [31:0] status;
+    logic [31:0] err;
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] count;
+    logic [31:0] expected;
+    int expected_count;
+    string what;
+    what = $sformatf("site %0d lane %0d one-shot after a persistent arm on tile %0d, %0d cycles after beat 59",
+                     site, lane, TILE, delay);
+    if (!loaded) begin
+      submit_load(125, 5, 0);
+      wait_drained(20000);
+      loaded = 1'b1;
+    end
+    reg_write(ADDR_RPL_COUNT + 8'(TILE), 32'd0);
+    expected_rpl[TILE] = 0;
+    arm_injection(TILE, 3, 11, 1'b1);
+
+    // one-shot arm in a gapless stream
+    base = beats_taken;
+    received = blocks_received;
+    ready_mode = READY_HIGH;
+    valid_percent = 100;
+    submit_run(252, BLOCKS, 1'b0, 120, 10, 0);
+    wait_beats(base + 59, 4000);
+    wait_cycles(delay);
+    arm_injection(TILE, lane, site, 1'b0);
+    written = beats_taken - base;
+
+    // job drained or array fatal
+    start = cycle;
+    do begin
+      reg_read(ADDR_STATUS, status);
+      if (cycle - start > 4000) begin
+        fail($sformatf("%s: STATUS stays 0x%08h", what, status));
+      end
+    end while (!status[2] && status[1:0] != 2'b00);
+    wait_cycles(20);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_ERR, err);
+    reg_read(ADDR_ERR_FIRST, first);
+    reg_read(ADDR_ERR_LAST, last);
+    reg_read(ADDR_RPL_COUNT + 8'(TILE), count);
+    $display("fatal: %s, written by beat %0d: STATUS 0x%08h, ERR 0x%08h, ERR_FIRST 0x%08h, ERR_LAST 0x%08h, RPL_COUNT%0d %0d",
+             what, written, status, err, first, last, TILE, count);
+
+    // second site only
+    expected = site_entry(site, TILE, lane);
+    expected_count = site_reports(site, lane);
+    if (site >= 13 && (!status[2] || status[23:16] != 8'(1 << TILE) || status[15:8] != 8'(1 << TILE)
+                       || status[3:2] != 2'b11 || err[1:0] != 2'b11)) begin
+      fail($sformatf("%s: STATUS 0x%08h, ERR 0x%08h, expected the fatal state of tile %0d", what, status, err, TILE));
+    end
+    if (site < 13 && (status[2] || err != 32'h1)) begin
+      fail($sformatf("%s: STATUS 0x%08h, ERR 0x%08h, expected one replay", what, status, err));
+    end
+    if (first != expected || last != expected) begin
+      fail($sformatf("%s: ERR_FIRST 0x%08h, ERR_LAST 0x%08h, expected 0x%08h", what, first, last, expected));
+    end
+    if (count != 32'(expected_count)) begin
+      fail($sformatf("%s: RPL_COUNT%0d %0d, expected %0d", what, TILE, count, expected_count));
+    end
+    check_injection_spent(what);
+
+    // recovery by the state seen
+    if (status[2]) begin
+      core_reset(6);
+      wait_cycles(4);
+      loaded = 1'b0;
+    end else begin
+      expected_rpl[TILE] += expected_count;
+      wait_drained(20000);
+      if (blocks_received - received != (BLOCKS * TILES * LANES + BLOCK_RESULTS - 1) / BLOCK_RESULTS) begin
+        fail($sformatf("%s: %0d output blocks received", what, blocks_received - received));
+      end
+      check_replay_count(TILE, what);
+      clear_error_log(what);
+    end
+  endtask
+
+  // Each pair moves the first request later by one cycle until the arm lands after the last beat before the
+  // freeze. The first pair starts well ahead, and the others a fixed span ahead of where the first pair's arm went
+  // unused. A first arm on lane 3 makes no fault, so where its beat waits is taken from a faulting first arm raised
+  // at the same cycle, which marks the same beat. Every pair must freeze the marked beat before its verdict at
+  // least once.
+  task automatic second_arm_sweep();
+    int first_site [5] = '{0, 12, 10, 12, 11};
+    int first_lane [5] = '{1, 2, 2, 3, 3};
+    int second_site [5] = '{15, 15, 14, 9, 15};
+    int second_lane [5] = '{0, 1, 1, 0, 2};
+    int tiles [5] = '{2, 5, 6, 0, 7};
+    int persistent_site [5] = '{14, 0, 9, 12, 15};
+    int seen [int];
+    longint last_taken;
+    longint case_last;
+    int request;
+    int first_request;
+    int window;
+    int cases;
+    int used_cases;
+    int frozen;
+    int placed;
+    int replays;
+    int pair_used;
+    int pair_frozen;
+    int persistent_cases;
+    bit used;
+    bit loaded;
+    ready_mode = READY_HIGH;
+    shift_kind = 0;
+    loaded = 1'b0;
+    cases = 0;
+    used_cases = 0;
+    frozen = 0;
+    placed = 0;
+    replays = 0;
+    second_arm_case(0, 0, 0, 0, 0, -1, loaded, used, window, last_taken);
+    if (last_taken < SECOND_LEAD_MAX) begin
+      fail($sformatf("the job froze after cycle %0d of its stream, too early to aim an arm", last_taken));
+    end
+
+    // first arm swept up to the freeze
+    first_request = int'(last_taken) - SECOND_LEAD_MAX;
+    foreach (first_site[i]) begin
+      pair_used = 0;
+      pair_frozen = 0;
+      request = first_request;
+      do begin
+        second_arm_case(first_site[i], first_lane[i], second_site[i], second_lane[i], tiles[i], request, loaded,
+                        used, window, case_last);
+        if (window == WINDOW_HIDDEN) begin
+          window = seen.exists(request) ? seen[request] : WINDOW_NONE;
+          placed += int'(window == WINDOW_PIPELINE);
+        end else if (used) begin
+          seen[request] = window;
+        end
+        cases++;
+        pair_used += int'(used);
+        pair_frozen += int'(window == WINDOW_PIPELINE);
+        replays += int'(window == WINDOW_REPLAY);
+        request++;
+      end while (used && request <= int'(last_taken) + SECOND_SPAN);
+      if (i == 0) begin
+        first_request = request - 1 - SECOND_SPAN;
+      end
+      if (pair_frozen == 0) begin
+        fail($sformatf("site %0d then site %0d on tile %0d: %0d cases used the first arm, none froze its marked beat before its verdict",
+                       first_site[i], second_site[i], tiles[i], pair_used));
+      end
+      used_cases += pair_used;
+      frozen += pair_frozen;
+    end
+
+    // one-shot arm after a persistent one
+    persistent_cases = 0;
+    foreach (persistent_site[i]) begin
+      for (int delay = 0; delay <= 3; delay += 3) begin
+        persistent_rewrite_case(persistent_site[i], 1, delay, loaded);
+        persistent_cases++;
+      end
+    end
+    valid_percent = 100;
+    ready_mode = READY_HIGH;
+    check_replay_counts("after the second arms");
+    $display("fatal: INJECT armed again during a freeze, %0d cases, %0d used the first arm, %0d froze its marked beat before its verdict (%0d on lane 3, placed by request), %0d in its replay; %0d one-shot arms after a persistent one",
+             cases, used_cases, frozen, placed, replays, persistent_cases);
+  endtask
+
   task automatic test_fatal();
     longint base;
     longint received;
@@ -2526,6 +2928,7 @@ module rufiji_dpa_tb;
     recover("the fatal sweep");
     frozen_inject_sweep();
     rewrite_sweep();
+    second_arm_sweep();
     $display("fatal: 7 fatal cases recovered, every fatal cause on every tile and lane, %0d output blocks matched", blocks_received);
   endtask
 

@@ -43,6 +43,7 @@ module dpa_tile_tb;
   logic        rpl_req;
   logic        fatal;
   logic        busy;
+  logic        inj_held;
   logic        err_valid;
   logic [3:0]  err_kind;
   logic [1:0]  err_lane;
@@ -79,6 +80,7 @@ module dpa_tile_tb;
     .rpl_req         (rpl_req),
     .fatal           (fatal),
     .busy            (busy),
+    .inj_held        (inj_held),
     .err_valid       (err_valid),
     .err_kind        (err_kind),
     .err_lane        (err_lane),
