@@ -218,9 +218,10 @@ routed-layers-bad:
 # extraction, netlist and GDS.
 ECO_THREADS ?= 4
 # Clock gates whose gated branches, and buffers that, take their SL flavour (flow/tile_eco.tcl).
-# Buffers are named from a sign-off's clock report and belong to one tree, here tile-route-9's,
-# whose register tree reaches the configuration register through a chain of the tree builder's
-# delay buffers: its last four cells take SL as well.
+# Buffers are named from a clock report of the tile and belong to one tree, here
+# tile-route-12's, whose register tree reaches the configuration register through a chain of the
+# tree builder's delay buffers (delaybuf_42_clk to delaybuf_55_clk): its last four cells take SL
+# as well.
 TILE_ECO_FAST_GATES ?= u_replay_buffer/g_entry*.u_gate/u_icg u_gate_port/u_icg
 TILE_ECO_FAST_LEAVES ?= clkbuf_1_0__f_clk_regs clkbuf_1_1__f_clk_regs delaybuf_54_clk delaybuf_55_clk \
   clkbuf_regs_0_clk clkbuf_0_clk_regs

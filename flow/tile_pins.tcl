@@ -37,27 +37,42 @@ proc ports_matching {patterns} {
   return $names
 }
 
-# Pins spread evenly over an edge from its inner end, on a pitch of whole tracks. The margin at the
-# inner end is a whole number of tracks too, since place_pin does not always snap a pin to its track.
+# Pins spread evenly over an edge from its inner end, on a pitch of whole tracks. The first pin
+# sits on the first track of its layer at least the margin from the inner end, since the notch's
+# corner lies on the 1.08 um outline grid, which is not a whole number of M5 tracks, and place_pin
+# keeps the location it is given.
 proc place_edge {names layer inner outer fixed vertical} {
-  set track [ord::dbu_to_microns [[[[ord::get_db] getTech] findLayer $layer] getPitch]]
+  set tech_layer [[ord::get_db_tech] findLayer $layer]
+  set grid [[ord::get_db_block] findTrackGrid $tech_layer]
+  if {$vertical} {
+    lassign [$grid getGridPatternY 0] origin count pitch
+  } else {
+    lassign [$grid getGridPatternX 0] origin count pitch
+  }
+  set track [ord::dbu_to_microns $pitch]
   set margin [expr {ceil(1.08 / $track) * $track}]
   set span [expr {abs($outer - $inner) - 2 * $margin}]
-  set step [expr {max(1, int($span / [llength $names] / $track)) * $track}]
+  set tracks [expr {max(1, int($span / [llength $names] / $track))}]
   set direction [expr {$outer > $inner ? 1 : -1}]
-  set position [expr {$inner + $direction * $margin}]
+  set start [ord::microns_to_dbu [expr {$inner + $direction * $margin}]]
+  if {$direction > 0} {
+    set position [expr {$origin + (($start - $origin + $pitch - 1) / $pitch) * $pitch}]
+  } else {
+    set position [expr {$origin + (($start - $origin) / $pitch) * $pitch}]
+  }
   foreach name $names {
+    set location [ord::dbu_to_microns $position]
     if {$vertical} {
-      place_pin -pin_name $name -layer $layer -location [list $fixed $position] -pin_size {0.24 0.024}
+      place_pin -pin_name $name -layer $layer -location [list $fixed $location] -pin_size {0.24 0.024}
     } else {
-      place_pin -pin_name $name -layer $layer -location [list $position $fixed] -pin_size {0.024 0.24}
+      place_pin -pin_name $name -layer $layer -location [list $location $fixed] -pin_size {0.024 0.24}
     }
-    set position [expr {$position + $direction * $step}]
+    set position [expr {$position + $direction * $tracks * $pitch}]
   }
 }
 
 set side_pins [ports_matching {cfg_* bc_valid bc_load bc_lane* bc_word* bc_first bc_last bc_inject bc_spar bc_exp* bc_par* bc_data*}]
-set bottom_pins [ports_matching {clk rst freeze scan_en scan_in* scan_out* rpl_req fatal busy err_* rs_*}]
+set bottom_pins [ports_matching {clk rst freeze scan_en scan_in* scan_out* rpl_req fatal busy inj_held err_* rs_*}]
 
 set all_pins [ports_matching *]
 if {[llength $all_pins] != [llength $side_pins] + [llength $bottom_pins]} {
