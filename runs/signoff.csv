@@ -3,18 +3,18 @@ dpa_tile,bench_cycles,1600
 dpa_tile,bench_macs_per_cycle,192
 dpa_tile,bench_workload_end_ns,1698.29
 dpa_tile,bench_workload_start_ns,389.682
-dpa_tile,cell_area_um2,5830.43
-dpa_tile,core_area_um2,11431.9
-dpa_tile,die_area_um2,11664
+dpa_tile,cell_area_um2,5853.7
+dpa_tile,core_area_um2,11202.1
+dpa_tile,die_area_um2,11431.9
 dpa_tile,excepted_endpoints,0
 dpa_tile,exceptions,2
-dpa_tile,hold_slack_ns,0.004142
+dpa_tile,hold_slack_ns,0.008511
 dpa_tile,period_ns,0.889
-dpa_tile,power_mw,16.3347
-dpa_tile,setup_slack_ns,0.005072
-dpa_tile,synth_cells,38630
-dpa_tile,timed_endpoints,16898
-dpa_tile,wire_length_um,149365
+dpa_tile,power_mw,16.3242
+dpa_tile,setup_slack_ns,0.005272
+dpa_tile,synth_cells,38284
+dpa_tile,timed_endpoints,16904
+dpa_tile,wire_length_um,145116
 rufiji_dpa,bench_cycles,1600
 rufiji_dpa,bench_macs_per_cycle,192
 rufiji_dpa,bench_workload_end_ns,1688.51

@@ -11,7 +11,7 @@ that sees a mismatch replays its unverified beats from its own buffers.
 
 ![routed tile, the notch at the lower right](runs/tile_routed.png)
 
-**The tile is signed off on the present RTL (SIGNOFF PASS, tile-eco-10); the top is not.** Four
+**The tile is signed off on the present RTL (SIGNOFF PASS, tile-eco-12); the top is not.** Five
 faults were mended in the RTL after the last sign-off of both levels, and the top's layout is being
 built again on it:
 - The register front end learns of a core reset through a reset synchronizer of its own in
@@ -25,21 +25,22 @@ built again on it:
   verdict, so a later `INJECT` write cannot change the fault of a beat already in the tile
   (`test=fatal` rewrites `INJECT` in 126 cases with the marked beat frozen before its verdict or
   in its replay).
+- A new arm marks no beat until its tile has taken the arm's fields (the tile's `inj_held`), so
+  every arm makes its own site's fault whatever marked beat is still in the tile (`test=fatal`
+  arms a second site in 87 cases during a freeze and writes 10 one-shot arms while a persistent
+  arm is set).
 - The notch relays the report of a fatal error that a tile raises as its own freeze takes hold,
   so that injection site 14 counts twice in `RPL_COUNT` at every timing.
 
 The hand-off SDC of both levels is now the constraints that sign-off times, one file per mode.
 
-The tile is routed to GDS on the present RTL (tile-route-9, 0 router markers) and its ECO
-(tile-eco-10, 125 threshold-voltage swaps) passes every check of `signoff run` (setup +5.1 ps,
-hold +4.1 ps, port-register skew 43.3 ps, clock slew at TT 39.8 ps). The top's repair at global
-routing, which crashed on top-route-13, now completes (top-grt-14). top-route-15, on tile-eco-10's
-views, ended global routing with setup -17.3 ps, hold -2.0 ps and no overflow, and left 1,577
-markers after five passes of detailed routing, with every one of the top's ports off its M5 track.
-The ports now lie on their tracks. top-route-16 laid the top out again from the floorplan
-(setup -63.5 ps and hold +6.9 ps at global routing, 23,314 markers after the first pass of
-detailed routing against 25,123) and was stopped in its second pass, so the top has no layout on
-the present RTL. The top's figures below
+The tile is routed to GDS on the present RTL (tile-route-12, 0 router markers) and its ECO
+(tile-eco-12, 142 threshold-voltage swaps) passes every check of `signoff run` (setup +5.3 ps,
+hold +8.5 ps, port-register skew 28.6 ps, clock slew at TT 36.4 ps). top-route-17 lays the top out
+again from synthesis on tile-eco-12's views; it ended global routing at setup -39.3 ps and hold
++2.8 ps and is in detailed routing, so the top has no layout on the present RTL. Earlier runs of
+the top on the RTL before the last mend (top-route-15 and top-route-16) were stopped in detailed
+routing. The top's figures below
 are of top-eco-10, built on the RTL before the mends (commit 890b850) with the tile of tile-eco-3;
 that run's databases were lost with the machine. On it:
 - setup (+2.0 ps at SS), hold (+7.8 ps at FF), slew and the port-register skew (38.1 ps against
@@ -60,10 +61,12 @@ Every miss stands in `signoff/pending`. The figures below name what was measured
 ## RTL freeze
 
 The RTL was frozen at commit 3a61758 ("Register the tile's parity errors and rst, pipeline
-the quantizer's running maximum, remove dead logic"). Two later changes mend faults that the
-ports showed, at commit 33ebd60: the register front end across a core reset
+the quantizer's running maximum, remove dead logic"). Later changes mend faults that the
+ports showed: at commit 33ebd60 the register front end across a core reset
 (`dpa_reg_front`, `dpa_reg_file`, a reset synchronizer of rst_n in `reg_clk`) and the tile's
-configuration register on `clk`. The other later changes serve the top's timing after its clock
+configuration register on `clk`; at commits ad9df03, fbecefc and ea02881 the notch's relay of a
+fatal report, the tile's injection fields held while a marked beat waits, and a mark that waits
+for the tile's new output `inj_held`. The other later changes serve the top's timing after its clock
 tree, and none changes what the ports show. The sequencer's `take_next`
 is written without the drain test, which cannot act in the states that issue, and the drain
 test reads the sequencer's hold register in place of the gathered `rpl_any` (review row I-5).
@@ -91,15 +94,15 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained RUN job | 192 MACs a cycle | 192.00 | bench `test=workload` |
-| RTL coverage, all runs | 90% of lines and branches | top 99.8% and 99.3%, tile 99.6% and 98.7% | signoff coverage, both configurations (top: CI on commit 33ebd60; tile: tile-eco-10 sign-off) |
-| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20, tile 29 of 30 and 19 of 20 | signoff mutants, both configurations (top: CI on commit 770e877, with the access-time check of `test=jobs`, which catches 33ebd60's survivor in the register front end; tile: tile-eco-10 sign-off; the top's two survivors are equivalent, runs/runs.rst) |
-| Tile setup slack at SS, at sign-off | >= 0 | +5.1 ps, met after 125 threshold-voltage swaps (tile-eco-8: +5.0 ps, 124) | tile-eco-10 sign-off |
-| Tile hold, both modes, slow and fast corners | >= 0 | met (+4.1 ps; tile-eco-8 +2.5 ps) | tile-eco-10 sign-off |
-| Tile port-register skew | 5% of the period (44.45 ps) | 43.3 ps at SS (`inj_lane[1]`), met; clock slew at TT 39.8 ps against 60 ps, met (tile-eco-9: 55.2 ps, open, before the register tree's last four buffers took SL) | tile-eco-10 sign-off |
-| Tile routing, sign-off's own checker | no markers | none (the router's count 0 after five passes); 59 with the platform's tracks (tile-route-4) | tile-eco-10 sign-off |
-| Tile static IR drop at the power-virus load | <= 0.8% | VDD 0.31%, VSS 0.31% at 16.3 mW | tile-eco-10 sign-off |
+| RTL coverage, all runs | 90% of lines and branches | top 99.8% and 99.3%, tile 99.6% and 98.7% | signoff coverage, both configurations (top: CI on commit 33ebd60; tile: tile-eco-12 sign-off) |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20, tile 29 of 30 and 19 of 20 | signoff mutants, both configurations (top: CI on commit 770e877, with the access-time check of `test=jobs`, which catches 33ebd60's survivor in the register front end; tile: tile-eco-12 sign-off; the top's two survivors are equivalent, runs/runs.rst) |
+| Tile setup slack at SS, at sign-off | >= 0 | +5.3 ps, met after 142 threshold-voltage swaps (tile-eco-10: +5.1 ps, 125) | tile-eco-12 sign-off |
+| Tile hold, both modes, slow and fast corners | >= 0 | met (+8.5 ps; tile-eco-10 +4.1 ps) | tile-eco-12 sign-off |
+| Tile port-register skew | 5% of the period (44.45 ps) | 28.6 ps at SS (`u_replay_buffer/g_entry[1].data[13]`), met; clock slew at TT 36.4 ps against 60 ps, met (tile-eco-10: 43.3 ps and 39.8 ps) | tile-eco-12 sign-off |
+| Tile routing, sign-off's own checker | no markers | none (the router's count 0 after seven passes); 59 with the platform's tracks (tile-route-4) | tile-eco-12 sign-off |
+| Tile static IR drop at the power-virus load | <= 0.8% | VDD 0.27%, VSS 0.22% at 16.3 mW | tile-eco-12 sign-off |
 | Tile's own drop at its clock buffers and gates, 1.25 x | <= 0.7% | VDD 0.24%, VSS 0.32% | `make own-ir`, tile-eco-3 |
-| Tile gate-level simulation | pass | pass | tile-eco-10 sign-off |
+| Tile gate-level simulation | pass | pass | tile-eco-12 sign-off |
 | Top gate-level simulation | pass | pass, nine tests with four power-up settings each (two seeds failed on top-eco-8, when the tile's checks armed on a power-up value) | top-eco-10 sign-off |
 | Top setup slack at SS, placed | >= -45 ps | +0.9 ps after repair | top-route-4 |
 | Top setup slack at SS, after the tree | >= 0 | -7.6 ps after bounded repair on the pipelined RTL (-164.5 ps on the frozen RTL), open | top-route-4 (top-route-3) |
@@ -115,9 +118,9 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | VDD 1.30%, VSS 1.49%; the top's share 1.06% and 1.17% against its 1.3% budget, met with the M8 pairs midway (1.61% and 1.67% on top-eco-9) | `make own-ir`, top-eco-10 with tile-eco-3 |
 | SLVT share of cells | <= 25% | tile 0.8%, top 2.6% (844 of 32,815), both routed | `make own-slvt`, tile-eco-3 and top-eco-10 |
 | Tile utilization of the L, placed | 58% | 57.4% of the core's L | `make own-utilization`, tile-route-5 |
-| Scan chains | no chain over about 2,100 flops | tile 2 x 2,097; top 16 x 2,100 through the tiles, 3 x 1,802 to 1,803, reg_clk 80 | check_floorplan, top-place-3 |
+| Scan chains | no chain over about 2,100 flops | tile 2,098 and 2,097; top 16 x 2,100 through the tiles, 3 x 1,802 to 1,803, reg_clk 80 | check_floorplan, tile-route-12 and top-place-3 |
 | Scan shift through every chain | pass | pass: tile ECO netlist, 2 chains; routed top netlist with the tile's ECO netlist, 20 chains | `make scan-shift`, tile-eco-1 and top-eco-10 |
-| Tile cells | about 24,000 | 36,570 placed, 43,358 routed | tile-route-3 (tile-route-5) |
+| Tile cells | about 24,000 | 36,570 placed, 43,935 routed | tile-route-3 (tile-eco-12) |
 | Top cells | about 14,000 | 32,815 routed | top-eco-10 |
 
 The tile and top are larger than planned. The residue checks (two 48-bit mod-3 trees and
