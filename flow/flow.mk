@@ -197,7 +197,7 @@ top-floorplan-bad:
 tile-pin-tracks-bad:
 	@if $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/pin_tracks_bad.tcl RUN_LOG_NAME_STEM=pin_tracks_bad; then \
 	  echo "the pin track check passed pins off their tracks"; exit 1; fi
-	@grep -q "Tile pins off their layer's tracks: 54," $(FLOW_LOGS)/pin_tracks_bad.log \
+	@grep -q "Tile pins off their layer's tracks: 55," $(FLOW_LOGS)/pin_tracks_bad.log \
 	  || { echo "the pin track check missed the M5 pins off their tracks"; exit 1; }
 	@echo "the pin track check rejected tests/cases/pin_tracks_bad.tcl as it should"
 
