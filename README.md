@@ -94,8 +94,8 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, sustained RUN job | 192 MACs a cycle | 192.00 | bench `test=workload` |
-| RTL coverage, all runs | 90% of lines and branches | top 99.8% and 99.3%, tile 99.6% and 98.7% | signoff coverage, both configurations (top: CI on commit 33ebd60; tile: tile-eco-12 sign-off) |
-| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20, tile 29 of 30 and 19 of 20 | signoff mutants, both configurations (top: CI on commit 770e877, with the access-time check of `test=jobs`, which catches 33ebd60's survivor in the register front end; tile: tile-eco-12 sign-off; the top's two survivors are equivalent, runs/runs.rst) |
+| RTL coverage, all runs | 90% of lines and branches | top 99.8% and 99.3%, tile 99.6% and 98.7% | signoff coverage, both configurations (top: local CI on commit 2d70138; tile: tile-eco-12 sign-off) |
+| Mutants caught | 26 of 30 and 14 of 20 | top 30 of 30 and 18 of 20, tile 29 of 30 and 19 of 20 | signoff mutants, both configurations (top: local CI on commit 2d70138, the same two survivors as on 770e877, whose access-time check of `test=jobs` catches 33ebd60's survivor in the register front end; tile: tile-eco-12 sign-off; the top's two survivors are equivalent, runs/runs.rst) |
 | Tile setup slack at SS, at sign-off | >= 0 | +5.3 ps, met after 142 threshold-voltage swaps (tile-eco-10: +5.1 ps, 125) | tile-eco-12 sign-off |
 | Tile hold, both modes, slow and fast corners | >= 0 | met (+8.5 ps; tile-eco-10 +4.1 ps) | tile-eco-12 sign-off |
 | Tile port-register skew | 5% of the period (44.45 ps) | 28.6 ps at SS (`u_replay_buffer/g_entry[1].data[13]`), met; clock slew at TT 36.4 ps against 60 ps, met (tile-eco-10: 43.3 ps and 39.8 ps) | tile-eco-12 sign-off |
