@@ -38,7 +38,8 @@ The tile is routed to GDS on the present RTL (tile-route-12, 0 router markers) a
 (tile-eco-12, 142 threshold-voltage swaps) passes every check of `signoff run` (setup +5.3 ps,
 hold +8.5 ps, port-register skew 28.6 ps, clock slew at TT 36.4 ps). top-route-17 lays the top out
 again from synthesis on tile-eco-12's views; it ended global routing at setup -39.3 ps and hold
-+2.8 ps and is in detailed routing, so the top has no layout on the present RTL. Earlier runs of
++2.8 ps with no overflow, left 13,833 markers after two passes of detailed routing and was stopped
+in the third, so the top has no layout on the present RTL. Earlier runs of
 the top on the RTL before the last mend (top-route-15 and top-route-16) were stopped in detailed
 routing. The top's figures below
 are of top-eco-10, built on the RTL before the mends (commit 890b850) with the tile of tile-eco-3;
