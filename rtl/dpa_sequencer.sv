@@ -333,8 +333,10 @@ module dpa_sequencer #(
   // INJECTION
   // Every write leaves the tile enables low for one cycle, so the notches see
   // each arm as a new one. fired mirrors the armed notch's mark, which waits
-  // for inject_free.
+  // for inject_free. In the cycle after a write, the mirror and the notch
+  // still hold the previous arm, so a beat marked then clears no arm.
   logic       inject_arm;
+  logic       inject_written;
   logic [2:0] inject_tile;
   logic       arm_next;
   logic       mirror_armed;
@@ -344,17 +346,19 @@ module dpa_sequencer #(
 
   assign fired    = mirror_armed & inject_free[inject_tile] & (mirror_persist | ~mirror_used) & t2_valid & ~t2_load
                   & advance;
-  assign arm_next = inject_write ? write_data[0] : (inject_arm & ~(fired & ~mirror_persist));
+  assign arm_next = inject_write ? write_data[0] : (inject_arm & ~(fired & ~mirror_persist & ~inject_written));
 
   always_ff @(posedge clk) begin
     if (rst) begin
       inject_arm     <= 1'b0;
+      inject_written <= 1'b0;
       inject_persist <= 1'b0;
       inject_tile    <= '0;
       inject_lane    <= '0;
       inject_site    <= '0;
     end else begin
-      inject_arm <= arm_next;
+      inject_arm     <= arm_next;
+      inject_written <= inject_write;
       if (inject_write) begin
         inject_persist <= write_data[1];
         inject_tile    <= write_data[6:4];
