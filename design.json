@@ -76,6 +76,7 @@
       "+test=workload",
       "+test=replay",
       "+test=fatal",
+      "+test=rearm",
       "+test=jobs",
       "+test=reset",
       "+test=saturate"

@@ -686,5 +686,5 @@ Verification
   element.
 * The top-level testbench runs ``test=arith`` (the directed vectors),
   ``test=random``, ``test=workload``, ``test=replay``, ``test=fatal``,
-  ``test=jobs``, ``test=reset`` and ``test=saturate``. The flow and sign-off
+  ``test=rearm``, ``test=jobs``, ``test=reset`` and ``test=saturate``. The flow and sign-off
   results are recorded in ``runs/``.

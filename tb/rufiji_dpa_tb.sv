@@ -2932,6 +2932,136 @@ module rufiji_dpa_tb;
     $display("fatal: 7 fatal cases recovered, every fatal cause on every tile and lane, %0d output blocks matched", blocks_received);
   endtask
 
+  // TEST: INJECT ARMED AGAIN ACROSS THE FIRST BEAT
+  // A one-shot arm waits in an idle array; a RUN job is written with its beats held back; a second
+  // one-shot arm of the same tile, with another site and lane, is written, and the job's first beat
+  // is released at each offset from reg_req's rise, across the clk edge at which the core performs
+  // the write. Each arm makes its own site's fault: the second arm's fault is the latest error, and
+  // the first arm's fault comes first where the first arm marked a beat before it was replaced.
+  localparam int REARM_OFFSETS = 24;
+
+  task automatic rearm_case(input int first_site, input int first_lane, input int second_site, input int second_lane,
+                            input int tile, input int offset, inout bit loaded, output bit both);
+    localparam int BLOCKS = 8;
+    longint base;
+    longint received;
+    logic [31:0] inject;
+    logic [31:0] status;
+    logic [31:0] err;
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] count;
+    logic [31:0] first_entry;
+    logic [31:0] second_entry;
+    string what;
+    what = $sformatf("site %0d lane %0d then site %0d lane %0d on tile %0d, first beat %0d cycles after reg_req",
+                     first_site, first_lane, second_site, second_lane, tile, offset);
+    first_entry = site_entry(first_site, tile, first_lane);
+    second_entry = site_entry(second_site, tile, second_lane);
+    both = 1'b0;
+    if (!loaded) begin
+      submit_load(125, 5, 0);
+      wait_drained(20000);
+      loaded = 1'b1;
+    end
+    reg_write(ADDR_RPL_COUNT + 8'(tile), 32'd0);
+    expected_rpl[tile] = 0;
+    ready_mode = READY_HIGH;
+    valid_percent = 100;
+
+    // first arm with no RUN beat flowing, then the job with its beats held back
+    arm_injection(tile, first_lane, first_site, 1'b0);
+    base = beats_taken;
+    received = blocks_received;
+    beat_limit = base;
+    submit_run(252, BLOCKS, 1'b0, 120, 10, 0);
+    wait_cycles(20);
+    expect_register(ADDR_INJECT, inject_word(tile, first_lane, first_site, 1'b0), {what, ", INJECT before the second arm"});
+
+    // second arm, the first beat released at the offset
+    fork
+      arm_injection(tile, second_lane, second_site, 1'b0);
+      begin
+        while (!reg_req) begin
+          @(posedge clk);
+        end
+        wait_cycles(offset);
+        resume_stream();
+      end
+    join
+
+    wait_drained(20000);
+    wait_cycles(20);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_ERR, err);
+    reg_read(ADDR_ERR_FIRST, first);
+    reg_read(ADDR_ERR_LAST, last);
+    reg_read(ADDR_RPL_COUNT + 8'(tile), count);
+    reg_read(ADDR_INJECT, inject);
+    $display("rearm: %s: STATUS 0x%08h, ERR 0x%08h, ERR_FIRST 0x%08h, ERR_LAST 0x%08h, RPL_COUNT%0d %0d, INJECT 0x%08h",
+             what, status, err, first, last, tile, count, inject);
+
+    if (status[2] || err[1]) begin
+      fail($sformatf("%s: STATUS 0x%08h, ERR 0x%08h, the array turned fatal", what, status, err));
+      core_reset(6);
+      wait_cycles(4);
+      loaded = 1'b0;
+      return;
+    end
+    if (last != second_entry) begin
+      fail($sformatf("%s: ERR_LAST 0x%08h, expected the second arm's fault 0x%08h", what, last, second_entry));
+    end
+    if (first == first_entry && count == 32'd2) begin
+      both = 1'b1;
+    end else if (!(first == second_entry && count == 32'd1)) begin
+      fail($sformatf("%s: ERR_FIRST 0x%08h and RPL_COUNT%0d %0d, expected 0x%08h and 2 or 0x%08h and 1",
+                     what, first, tile, count, first_entry, second_entry));
+    end
+    if (inject != (inject_word(tile, second_lane, second_site, 1'b0) & ~32'h1)) begin
+      fail($sformatf("%s: INJECT reads 0x%08h, expected the second value with arm clear", what, inject));
+    end
+    if (blocks_received - received != (BLOCKS * TILES * LANES + BLOCK_RESULTS - 1) / BLOCK_RESULTS) begin
+      fail($sformatf("%s: %0d output blocks received", what, blocks_received - received));
+    end
+    expected_rpl[tile] = int'(count);
+    clear_error_log(what);
+  endtask
+
+  task automatic test_rearm();
+    int first_site [3] = '{0, 11, 10};
+    int first_lane [3] = '{1, 2, 0};
+    int second_site [3] = '{12, 0, 11};
+    int second_lane [3] = '{2, 1, 2};
+    int tiles [3] = '{6, 5, 2};
+    int replaced;
+    int cases;
+    bit both;
+    bit loaded;
+    stimulus_state = 64'h2EA2_0000_0000_0003;
+    valid_state = 64'h9;
+    ready_state = 64'hA;
+    start_up();
+    shift_kind = 0;
+    loaded = 1'b0;
+    cases = 0;
+    foreach (first_site[i]) begin
+      replaced = 0;
+      for (int offset = 0; offset <= REARM_OFFSETS; offset++) begin
+        rearm_case(first_site[i], first_lane[i], second_site[i], second_lane[i], tiles[i], offset, loaded, both);
+        replaced += int'(!both);
+        cases++;
+      end
+      // the sweep must straddle the write: early beats take the first arm, late ones find it replaced
+      if (replaced == 0 || replaced == REARM_OFFSETS + 1) begin
+        fail($sformatf("site %0d then site %0d on tile %0d: the first arm was replaced in %0d of %0d cases",
+                       first_site[i], second_site[i], tiles[i], replaced, REARM_OFFSETS + 1));
+      end
+    end
+    check_replay_counts("after the second arms");
+    $display("rearm: %0d second one-shot arms of the same tile written across the release of the job's first beat, each made its own fault",
+             cases);
+  endtask
+
   // TEST: JOB SEQUENCING
   task automatic test_jobs();
     logic [31:0] job_patterns [3] = '{32'hFFFF_07FF, 32'h5555_0555, 32'hAAAA_02AA};
@@ -3723,6 +3853,7 @@ module rufiji_dpa_tb;
       "workload": test_workload();
       "replay": test_replay();
       "fatal": test_fatal();
+      "rearm": test_rearm();
       "jobs": test_jobs();
       "saturate": test_saturate();
       "reset": test_reset();
