@@ -28,11 +28,13 @@ export POST_CTS_HOLD_PASSES = 8
 # the miss was 34.2 ps. The flow's unbounded repair at global routing stood at -107.9 ps for 1,300
 # moves (top-route-6) and stays off; top_grt_repair.tcl repairs design rules, then setup and hold
 # with the kit's hold buffers, each with a bound. Detailed routing stops
-# after ten passes (the router counts them from 0 to DETAILED_ROUTE_END_ITERATION). On top-route-3
-# the first three took 62, 87 and 65 minutes on 12 threads and left 2,767 markers, and routing
-# stopped after four passes until top-route-10, whose fourth left 934 markers (top-route-9: 312),
-# mostly M3 against the grid's pads in the quantizer's strip; from the fifth pass on the router
-# works only on the markers' regions. Antenna
+# after four passes (the router counts them from 0 to DETAILED_ROUTE_END_ITERATION). On top-route-3
+# the first three took 62, 87 and 65 minutes on 12 threads and left 2,767 markers; top-route-10's
+# fourth left 934 markers (top-route-9: 312), mostly M3 against the grid's pads in the quantizer's
+# strip. Ten passes left 68 on top-route-11 (2 h 40 min), but top-route-15 took 2 h 54 min for its
+# first four (2,601 markers) and 44 minutes for the fifth, and no top after it finished its ten
+# passes; with four, the top reaches its ECO and sign-off within one build of under four hours, and
+# the markers left stand in sign-off's routing check. Antenna
 # repair after detailed routing is skipped, since each repair reruns every pass; the repair before
 # global routing left no antenna violation on top-route-3, and check_antennas still reports.
 export ENABLE_RESISTANCE_AWARE = 1
@@ -40,7 +42,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top_grt_repair.tcl
 export TOP_GRT_SETUP_ITERATIONS = 300
 export TOP_GRT_HOLD_PASSES = 8
 export SKIP_INCREMENTAL_REPAIR = 1
-export DETAILED_ROUTE_END_ITERATION = 9
+export DETAILED_ROUTE_END_ITERATION = 3
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # The placement checks after antenna repair and filler placement see the tiles as COVER.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/top_check_placement.tcl
