@@ -202,8 +202,9 @@ the flow records in ``runs/`` that cover each finding.
      - The next state can be ISSUE only from WAIT or ISSUE, and the drain
        test acts in FINISH alone, so ``take_next`` is written from the state,
        the job's length and the last beat, without the drain term. The
-       function is unchanged (Yosys proves the sequencer equal to the frozen
-       one with its drain term replaced as below), and ``rpl_any`` now reaches
+       function is unchanged (Yosys proved the sequencer equal to the frozen
+       one with its drain term replaced as below, until commit ea02881 added
+       the ``inject_free`` input, at which the proof now stops), and ``rpl_any`` now reaches
        ``op_ready``'s register through one gate. The drain test itself took ``rpl_any`` in the cycle that ends a
        job (``jobs_done``, ``carry_open``, the state; -180 ps after the tree
        before repair), and now reads the sequencer's own hold register. The

@@ -31,6 +31,10 @@ built again on it:
   arm is set).
 - The notch relays the report of a fatal error that a tile raises as its own freeze takes hold,
   so that injection site 14 counts twice in `RPL_COUNT` at every timing.
+- A beat marked in the cycle after an `INJECT` write, which carries the previous arm's fault,
+  no longer clears the arm just written, so a one-shot arm clears only after a beat that it
+  marked (`test=rearm` writes a second one-shot arm of the same tile in 75 cases, the job's first
+  beat released 0 to 24 cycles after `reg_req`).
 
 The hand-off SDC of both levels is now the constraints that sign-off times, one file per mode.
 
@@ -67,12 +71,14 @@ ports showed: at commit 33ebd60 the register front end across a core reset
 (`dpa_reg_front`, `dpa_reg_file`, a reset synchronizer of rst_n in `reg_clk`) and the tile's
 configuration register on `clk`; at commits ad9df03, fbecefc and ea02881 the notch's relay of a
 fatal report, the tile's injection fields held while a marked beat waits, and a mark that waits
-for the tile's new output `inj_held`. The other later changes serve the top's timing after its clock
+for the tile's new output `inj_held`; at commit b29db5f the sequencer's self-clear of a one-shot
+arm, which no longer acts in the cycle after an `INJECT` write. The other later changes serve the top's timing after its clock
 tree, and none changes what the ports show. The sequencer's `take_next`
 is written without the drain test, which cannot act in the states that issue, and the drain
 test reads the sequencer's hold register in place of the gathered `rpl_any` (review row I-5).
-`make equiv-sequencer` proves the sequencer equal to the frozen file with that one term
-replaced. The quantizer reads each quarter block into a register one cycle ahead of its
+`make equiv-sequencer` proved the sequencer equal to the frozen file with that one term
+replaced until commit ea02881 gave the sequencer its `inject_free` input, which the frozen file
+lacks; it now stops at that port (run on commit 98c6fb5), and no proof covers the term since. The quantizer reads each quarter block into a register one cycle ahead of its
 conversion (review row I-6). Besides the configuration register, the tile's one later change moves the
 arming of its two assertions into a block for simulation only (`ifndef SYNTHESIS`), where they
 wait for a reset of three edges rather than any one edge of control_rst, since a random
@@ -197,7 +203,7 @@ Verilator, Icarus Verilog, Python 3 and, for `make model` only, rumur (Debian pa
 | `make -f flow/flow.mk DESIGN=dpa_tile flow-eco` | the tile's timing ECO on its routed database (part of `make tile-gds`) |
 | `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-hold` | the first step of the top's ECO on its routed database (`flow/top_eco.tcl` in route mode, part of `make top-gds`): design rules, hold buffers and the late port registers' clock leaves; the changed nets are routed alone with every other wire held as special wires (`flow/top_eco_route.tcl`) and copied into a fresh copy (`flow/top_eco_apply.tcl`), kept as the variant `hold`; `TOP_ECO_ROUTE_HELD=plain` holds the other nets as plain nets without guides, which the router checks with every rule, after taking the wires off held nets that meet a pin away from its access points (top-eco-12 stopped with DRT-1231 without that step; top-eco-13 ran through; its routing layers are set before pin access since) |
 | `make -f flow/flow.mk DESIGN=rufiji_dpa flow-top-eco` | the second step (part of `make top-gds`): flavour swaps of the setup paths and of the drivers of pins over the slew limit on the extracted variant `hold`, made on a fresh copy by `flow/top_eco_apply.tcl`, kept as the variant `eco`; both steps give the grid's V6 arrays the deck's cut spacing (`flow/top_pdn_vias.tcl`) and M8 its pairs midway (`flow/top_pdn_m8.tcl`) |
-| `make equiv-sequencer` | the proof that the sequencer after freeze equals the frozen one with the drain test's hold term (`equiv-sequencer-bad` must fail) |
+| `make equiv-sequencer` | the proof that the sequencer after freeze equals the frozen one with the drain test's hold term (`equiv-sequencer-bad` must fail); it fails since commit ea02881 added the `inject_free` input |
 | `make own-checks`, `make scan-shift` | the project's own checks on the routed levels |
 | `make signoff` | both levels from the checkout to GDS, `signoff run` on each and the own checks; it fails unless every step passes (`SIGNOFF_ARGS` passes options such as `-j 12 --record` to each run). Its five steps ran on tile-eco-3 and top-eco-10 in two calls, the tile's first; it fails only at `signoff-top`, on routing, LVS, DRC and the two tool rows |
 
