@@ -11,9 +11,10 @@ that sees a mismatch replays its unverified beats from its own buffers.
 
 ![routed tile, the notch at the lower right](runs/tile_routed.png)
 
-**The tile is signed off on the present RTL (SIGNOFF PASS, tile-eco-12); the top is not.** Five
-faults were mended in the RTL after the last sign-off of both levels, and the top's layout is being
-built again on it:
+**The tile is signed off on the present RTL (SIGNOFF PASS, tile-eco-13); the top is laid out on
+it (top-route-18 and its ECO top-eco-14) but not signed off.** Six faults were mended in the RTL
+after top-eco-10, the last top that met timing, and the present layout of both levels holds them
+all:
 - The register front end learns of a core reset through a reset synchronizer of its own in
   `reg_clk`. An access that rst_n meets before `reg_ack` rises is dropped and issued again once
   the core is out of reset, so that it is performed once, on the reset state, and `reg_ack`
@@ -38,28 +39,30 @@ built again on it:
 
 The hand-off SDC of both levels is now the constraints that sign-off times, one file per mode.
 
-The tile is routed to GDS on the present RTL (tile-route-12, 0 router markers) and its ECO
-(tile-eco-12, 142 threshold-voltage swaps) passes every check of `signoff run` (setup +5.3 ps,
-hold +8.5 ps, port-register skew 28.6 ps, clock slew at TT 36.4 ps). top-route-17 lays the top out
-again from synthesis on tile-eco-12's views; it ended global routing at setup -39.3 ps and hold
-+2.8 ps with no overflow, left 13,833 markers after two passes of detailed routing and was stopped
-in the third, so the top has no layout on the present RTL. Earlier runs of
-the top on the RTL before the last mend (top-route-15 and top-route-16) were stopped in detailed
-routing. The top's figures below
-are of top-eco-10, built on the RTL before the mends (commit 890b850) with the tile of tile-eco-3;
-that run's databases were lost with the machine. On it:
-- setup (+2.0 ps at SS), hold (+7.8 ps at FF), slew and the port-register skew (38.1 ps against
-  44.45 ps) were met in both modes at every corner;
-- gate-level simulation of the routed netlist passed every test with all four power-up seeds;
-- routing had 610 rule markers (357 of them corner spacing) and 64 shorts, nearly all in the
-  quantizer's part of the south strip, and LVS found 12 shorts. The ECO's router does not check
-  corner spacing against the wires it holds as special wires (drc-trace-1); routing the changed
-  nets against plain held nets ran through (top-eco-13) and gave 103 rule markers and 60 shorts
-  before its swaps, but put 13 nets on M8 and M9, and the layers are now set before pin access;
-- the DRC deck found 345 signal markers, most of them corner spacing on M3;
-- the static drop was 0.84% (VDD) and 0.94% (VSS) against 1.6%, and the scan shift passed
-  through all 20 chains;
-- flat timing of the assembled array met setup and hold in both modes.
+The tile is routed to GDS on the present RTL (tile-route-13, 0 router markers) and its ECO
+(tile-eco-13, 142 threshold-voltage swaps) passes every check of `signoff run` (setup +5.3 ps,
+hold +8.5 ps, port-register skew 28.6 ps, clock slew at TT 36.4 ps), as tile-route-12 and
+tile-eco-12 did before it to the figure.
+
+The top (top-route-18, commit b29db5f, on tile-eco-13's views) is routed to GDS in four passes of
+detailed routing, which left 2,566 router markers, and its ECO (top-eco-14) repaired hold and
+routed 1,270 nets again. `signoff run` on it passes the function, structure, equivalence, grid,
+power, IR, crossings, constraints and gate-level checks, and misses these:
+- setup in func at SS by 26.9 ps on four paths from the scan lockup latches into the scan inputs
+  of tiles 0 and 1, which carry data only in shift; flat timing, which leaves out the SI pins
+  whose SE is held at 0, meets func setup by 1.3 ps;
+- hold at FF by 0.6 ps at one lockup latch (`scan_lockup_1_1/D`, from `u_tile_0/scan_out[1]`),
+  -4.1 ps in flat timing;
+- slew at five pins in the quantizer's block buffers by at most 5.6 ps, and clock slew at TT at one
+  clock pin (`u_notch_5/t2_valid`, 75.9 ps against 60 ps);
+- routing: 2,758 markers in sign-off's check, 1,233 of them shorts (979 on M3), 2,726 of them
+  in the south strip (below y = 80 um); LVS finds 47 shorts, one of them VDD to VSS through a
+  quantizer clock net.
+
+The static drop is 0.84% (VDD) and 1.02% (VSS) against 1.6%, gate-level simulation passes every
+test, and the scan shift passes through all 20 chains. top-eco-10 (commit 890b850, with the tile
+of tile-eco-3, holding none of the six mends) met setup (+2.0 ps), hold (+7.8 ps) and slew in both
+modes, with 610 rule markers, 64 shorts and 12 LVS shorts; its databases were lost with the machine.
 
 Every miss stands in `signoff/pending`. The figures below name what was measured.
 
@@ -110,25 +113,25 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Tile static IR drop at the power-virus load | <= 0.8% | VDD 0.27%, VSS 0.22% at 16.3 mW | tile-eco-12 sign-off |
 | Tile's own drop at its clock buffers and gates, 1.25 x | <= 0.7% | VDD 0.24%, VSS 0.32% | `make own-ir`, tile-eco-3 |
 | Tile gate-level simulation | pass | pass | tile-eco-12 sign-off |
-| Top gate-level simulation | pass | pass, nine tests with four power-up settings each (two seeds failed on top-eco-8, when the tile's checks armed on a power-up value) | top-eco-10 sign-off |
+| Top gate-level simulation | pass | pass, 20 of 20 items, every test of the bench (two seeds failed on top-eco-8, when the tile's checks armed on a power-up value) | top-eco-14 sign-off |
 | Top setup slack at SS, placed | >= -45 ps | +0.9 ps after repair | top-route-4 |
 | Top setup slack at SS, after the tree | >= 0 | -7.6 ps after bounded repair on the pipelined RTL (-164.5 ps on the frozen RTL), open | top-route-4 (top-route-3) |
-| Top setup slack at SS, signed off | >= 0 | +2.0 ps, met, with 32 flavour swaps on the extracted ECO (+1.4 ps on top-eco-9) | top-eco-10 sign-off |
-| Top slew, every corner | 320 ps at SS | met, two drivers taken to SL by the ECO (2 pins over on top-eco-9) | top-eco-10 sign-off |
-| Top port-register skew | 5% of the period (44.45 ps) | 38.1 ps at SS, met | top-eco-10 sign-off |
-| Top hold, both modes, every corner | >= 0 | +7.8 ps at FF, met, with margins of 20 ps and 12 ps (scan inputs) in the ECO's hold repair (+13.7 ps on top-eco-9 with 20 ps everywhere) | top-eco-10 sign-off |
-| Top routing | no markers | 610 rule markers, 357 of them corner spacing, and 64 shorts, nearly all in the south strip (956 and 133 on top-eco-9); the router left 68 markers on top-route-11 after ten passes and 40 on the ECO's 1,315 nets; LVS found 12 shorts, open | top-eco-10 sign-off |
+| Top setup slack at SS, signed off | >= 0 | -26.9 ps on four lockup-to-tile scan paths in func, which carry data only in shift (-76.8 ps in all), open; every other endpoint met; +2.0 ps on top-eco-10 | top-eco-14 sign-off |
+| Top slew, every corner | 320 ps at SS | five pins in the quantizer's block buffers over by 2.5 to 5.6 ps, open (met on top-eco-10) | top-eco-14 sign-off |
+| Top port-register skew | 5% of the period (44.45 ps) | met (38.1 ps at SS on top-eco-10); clock slew at TT 75.9 ps at one clock pin (`u_notch_5/t2_valid`) against 60 ps, open | top-eco-14 sign-off |
+| Top hold, both modes, every corner | >= 0 | -0.6 ps at FF at one lockup latch (`scan_lockup_1_1/D`), open; +7.8 ps on top-eco-10 | top-eco-14 sign-off |
+| Top routing | no markers | 2,758 rule markers, 1,233 of them shorts (979 on M3), 2,726 in the south strip, after four passes of detailed routing (2,566 router markers) and the ECO's 1,270 nets; LVS found 47 shorts, one of them VDD to VSS; open (top-eco-10: 610 markers, 64 shorts, 12 LVS shorts) | top-eco-14 sign-off |
 | Top DRC deck | no markers | 345 signal markers in the south strip (corner spacing on M2 and M3, M4 and M5 spacing), no V6, M8 or V7 marker in the 235 windows that the deck ran on (495 on top-eco-9), open | top-eco-10 sign-off |
-| Flat timing of the array | >= 0 | met: setup +2.4 ps (func, SS), hold +2.9 ps (func, FF), shift setup +4,790.9 ps and hold +10.0 ps; in func the SI pins of flops whose SE is at constant 0 are left out, since the Liberty's SI checks hold only with SE high (-12.2 ps on 4 lockup-to-tile scan paths before, flat-trace-3); every driver with a load has parasitics | `make own-flat` in make signoff, top-eco-10 with tile-eco-3 |
-| Top static IR drop at the power-virus load | <= 1.6% | VDD 0.84%, VSS 0.94% | top-eco-10 sign-off |
+| Flat timing of the array | >= 0 | func setup +1.3 ps (SS), shift setup +4,782.0 ps and hold +8.3 ps met; func hold -4.1 ps at FF at one lockup latch (`scan_lockup_1_1/D`), open; in func the SI pins of flops whose SE is at constant 0 are left out, since the Liberty's SI checks hold only with SE high (flat-trace-3); every driver with a load has parasitics | `make own-flat`, top-eco-14 with tile-eco-13 |
+| Top static IR drop at the power-virus load | <= 1.6% | VDD 0.84%, VSS 1.02% | top-eco-14 sign-off |
 | Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | VDD 1.30%, VSS 1.49% | `make own-ir`, top-eco-10 with tile-eco-3 |
 | Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | VDD 1.30%, VSS 1.49%; the top's share 1.06% and 1.17% against its 1.3% budget, met with the M8 pairs midway (1.61% and 1.67% on top-eco-9) | `make own-ir`, top-eco-10 with tile-eco-3 |
-| SLVT share of cells | <= 25% | tile 0.8%, top 2.6% (844 of 32,815), both routed | `make own-slvt`, tile-eco-3 and top-eco-10 |
+| SLVT share of cells | <= 25% | tile 1.45% (637 of 43,935), top 2.86% (943 of 32,995), both routed | `make own-slvt`, tile-eco-13 and top-eco-14 |
 | Tile utilization of the L, placed | 58% | 57.4% of the core's L | `make own-utilization`, tile-route-5 |
 | Scan chains | no chain over about 2,100 flops | tile 2,098 and 2,097; top 16 x 2,100 through the tiles, 3 x 1,802 to 1,803, reg_clk 80 | check_floorplan, tile-route-12 and top-place-3 |
-| Scan shift through every chain | pass | pass: tile ECO netlist, 2 chains; routed top netlist with the tile's ECO netlist, 20 chains | `make scan-shift`, tile-eco-1 and top-eco-10 |
+| Scan shift through every chain | pass | pass: routed top netlist with the tile's ECO netlist, 20 chains (tile ECO netlist alone, 2 chains, on tile-eco-1) | `make scan-shift`, top-eco-14 (tile-eco-1) |
 | Tile cells | about 24,000 | 36,570 placed, 43,935 routed | tile-route-3 (tile-eco-12) |
-| Top cells | about 14,000 | 32,815 routed | top-eco-10 |
+| Top cells | about 14,000 | 32,995 routed | top-eco-14 |
 
 The tile and top are larger than planned. The residue checks (two 48-bit mod-3 trees and
 the mod-7 trees per lane), the Booth trees mapped without the library's full adders (which
