@@ -121,11 +121,11 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Top port-register skew | 5% of the period (44.45 ps) | met (38.1 ps at SS on top-eco-10); clock slew at TT 75.9 ps at one clock pin (`u_notch_5/t2_valid`) against 60 ps, open | top-eco-14 sign-off |
 | Top hold, both modes, every corner | >= 0 | -0.6 ps at FF at one lockup latch (`scan_lockup_1_1/D`), open; +7.8 ps on top-eco-10 | top-eco-14 sign-off |
 | Top routing | no markers | 2,758 rule markers, 1,233 of them shorts (979 on M3), 2,726 in the south strip, after four passes of detailed routing (2,566 router markers) and the ECO's 1,270 nets; LVS found 47 shorts, one of them VDD to VSS; open (top-eco-10: 610 markers, 64 shorts, 12 LVS shorts) | top-eco-14 sign-off |
-| Top DRC deck | no markers | 345 signal markers in the south strip (corner spacing on M2 and M3, M4 and M5 spacing), no V6, M8 or V7 marker in the 235 windows that the deck ran on (495 on top-eco-9), open | top-eco-10 sign-off |
+| Top DRC deck | no markers | 376 signal markers in the south strip (corner spacing on M2 and M3, spacing on M4 to M6, bends on M4 and M5, V3 to V5 cut spacing) in the 235 windows that the deck ran on (345 on top-eco-10), open | top-eco-14 sign-off |
 | Flat timing of the array | >= 0 | func setup +1.3 ps (SS), shift setup +4,782.0 ps and hold +8.3 ps met; func hold -4.1 ps at FF at one lockup latch (`scan_lockup_1_1/D`), open; in func the SI pins of flops whose SE is at constant 0 are left out, since the Liberty's SI checks hold only with SE high (flat-trace-3); every driver with a load has parasitics | `make own-flat`, top-eco-14 with tile-eco-13 |
 | Top static IR drop at the power-virus load | <= 1.6% | VDD 0.84%, VSS 1.02% | top-eco-14 sign-off |
-| Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | VDD 1.30%, VSS 1.49% | `make own-ir`, top-eco-10 with tile-eco-3 |
-| Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | VDD 1.30%, VSS 1.49%; the top's share 1.06% and 1.17% against its 1.3% budget, met with the M8 pairs midway (1.61% and 1.67% on top-eco-9) | `make own-ir`, top-eco-10 with tile-eco-3 |
+| Static IR drop per rail, both levels, 1.25 x power virus | <= 3% | VDD 1.38%, VSS 1.55% | `make own-ir`, top-eco-14 with tile-eco-13 |
+| Drop at clock buffers and gates, both levels, 1.25 x | <= 2% | VDD 1.38%, VSS 1.54%; the top's share 1.05% and 1.27% against its 1.3% budget, met | `make own-ir`, top-eco-14 with tile-eco-13 |
 | SLVT share of cells | <= 25% | tile 1.45% (637 of 43,935), top 2.86% (943 of 32,995), both routed | `make own-slvt`, tile-eco-13 and top-eco-14 |
 | Tile utilization of the L, placed | 58% | 57.4% of the core's L | `make own-utilization`, tile-route-5 |
 | Scan chains | no chain over about 2,100 flops | tile 2,098 and 2,097; top 16 x 2,100 through the tiles, 3 x 1,802 to 1,803, reg_clk 80 | check_floorplan, tile-route-12 and top-place-3 |
