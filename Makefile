@@ -85,12 +85,15 @@ clean:
 	rm -rf build/*
 
 # FOUR-STATE RESET CHECK
-# Icarus runs the RTL in four states; every control output must be known after reset.
-# fourstate-bad runs it without a reset (tests/cases/fourstate_bad.args) and must fail.
+# Icarus runs the RTL in four states; every control output, and every register read, must be known
+# after reset. fourstate-bad must fail twice: without a reset (tests/cases/fourstate_bad.args), and
+# with INJECT written with unknown data (tests/cases/fourstate_unknown_inject.args), which only the
+# register reads can see. FOURSTATE_RTL and FOURSTATE_DIR can be given on the command line to run a
+# copy of the RTL in a folder of its own.
 FOURSTATE_DIR := build/fourstate
 FOURSTATE_RTL = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-$(FOURSTATE_DIR)/fourstate.vvp: $(wildcard rtl/*.sv) tb/fourstate_tb.sv tb/unit/ICGx2_ASAP7_75t_R.sv
+$(FOURSTATE_DIR)/fourstate.vvp: $(FOURSTATE_RTL) tb/fourstate_tb.sv tb/unit/ICGx2_ASAP7_75t_R.sv
 	mkdir -p $(FOURSTATE_DIR)
 	iverilog -g2012 -gno-assertions -o $@ -s fourstate_tb $(FOURSTATE_RTL) tb/unit/ICGx2_ASAP7_75t_R.sv \
 	  tb/fourstate_tb.sv > $(FOURSTATE_DIR)/build.log 2>&1 || { cat $(FOURSTATE_DIR)/build.log; exit 1; }
@@ -106,6 +109,10 @@ fourstate-bad: $(FOURSTATE_DIR)/fourstate.vvp
 	@if grep -q "^FOURSTATE PASS" $(FOURSTATE_DIR)/bad.log; then echo "four-state check passed without a reset"; exit 1; fi
 	@grep -q "^FOURSTATE FAIL" $(FOURSTATE_DIR)/bad.log
 	@echo "four-state check rejected a run without reset, as it should"
+	vvp -n $< $$(cat tests/cases/fourstate_unknown_inject.args) > $(FOURSTATE_DIR)/unknown_inject.log
+	@if grep -q "^FOURSTATE PASS" $(FOURSTATE_DIR)/unknown_inject.log; then echo "four-state check passed an unknown INJECT"; exit 1; fi
+	@grep "^FOURSTATE FAIL register 0x06" $(FOURSTATE_DIR)/unknown_inject.log
+	@echo "four-state check rejected an unknown register value, as it should"
 
 # SEQUENCER AFTER FREEZE
 # take_next was written without the drain test after freeze, and the drain test then took the hold

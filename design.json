@@ -77,6 +77,7 @@
       "+test=replay",
       "+test=fatal",
       "+test=rearm",
+      "+test=fatal_reset",
       "+test=jobs",
       "+test=reset",
       "+test=saturate"

@@ -686,5 +686,10 @@ Verification
   element.
 * The top-level testbench runs ``test=arith`` (the directed vectors),
   ``test=random``, ``test=workload``, ``test=replay``, ``test=fatal``,
-  ``test=rearm``, ``test=jobs``, ``test=reset`` and ``test=saturate``. The flow and sign-off
+  ``test=rearm``, ``test=fatal_reset``, ``test=jobs``, ``test=reset`` and
+  ``test=saturate``. In ``test=fatal_reset``, ``rst_n`` falls on each edge
+  around the one at which a fatal error of each cause stops the array, and every
+  reset must leave the reset state and an array that runs. The flow and sign-off
   results are recorded in ``runs/``.
+* The four-state simulation (``make fourstate``) resets the array in Icarus and
+  fails when a control output, or any register read after reset, is unknown.

@@ -5,7 +5,7 @@ BENCH_PERIOD  := 0.889
 BENCH_RTL     := rtl/dpa_pkg.sv $(filter-out rtl/dpa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_FILES   := tb/dpa_reference_pkg.sv tb/rufiji_dpa_tb.sv
 BENCH_RUNS    := test=arith test=random+seed=1 test=random+seed=2 test=workload test=replay \
-                 test=fatal test=rearm test=jobs test=saturate test=reset
+                 test=fatal test=rearm test=fatal_reset test=jobs test=saturate test=reset
 
 # The clock gate wrapper instantiates a library cell, so the bench builds with a behavioural model of it.
 define BENCH_CELLS

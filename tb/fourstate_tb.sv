@@ -43,20 +43,40 @@ module fourstate_tb;
     end
   endtask
 
-  // A read of ID checks that the register port leaves reset with a defined handshake
-  task automatic read_id();
+  // Register access with reg_rdata taken one reg_clk edge after reg_ack rises, where it is stable
+  task automatic access(input logic write, input logic [7:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data);
     @(posedge reg_clk);
-    reg_addr <= 8'h00;
-    reg_req  <= 1'b1;
+    reg_we    <= write;
+    reg_addr  <= address;
+    reg_wdata <= data;
+    reg_req   <= 1'b1;
     wait (reg_ack === 1'b1);
     @(posedge reg_clk);
+    read_data = reg_rdata;
     reg_req <= 1'b0;
     wait (reg_ack === 1'b0);
   endtask
 
+  // Every mapped register, ID to JOBS_DONE, holds a reset value, so none may read unknown.
+  task automatic read_registers();
+    logic [31:0] value;
+    if ($test$plusargs("unknown_inject")) begin
+      access(1'b1, 8'h06, 'x, value);
+    end
+    for (int address = 8'h00; address <= 8'h10; address++) begin
+      access(1'b0, 8'(address), '0, value);
+      if ((^value) === 1'bx) begin
+        $display("FOURSTATE FAIL register 0x%02h reads %h after reset", 8'(address), value);
+        errors++;
+      end
+    end
+  endtask
+
   initial begin
     // RESET
-    // +skip_reset leaves both resets high from time zero, the case that must fail
+    // +skip_reset leaves both resets high from time zero, a case that must fail. +unknown_inject writes
+    // INJECT with unknown data before the reads, so that only the register check can fail.
     if ($test$plusargs("skip_reset")) begin
       rst_n     = 1'b1;
       reg_rst_n = 1'b1;
@@ -72,17 +92,17 @@ module fourstate_tb;
       check_controls("after reset");
     end
     fork
-      read_id();
+      read_registers();
       begin
-        #2000;
-        $display("FOURSTATE FAIL register read did not complete");
+        #5000;
+        $display("FOURSTATE FAIL register reads did not complete");
         errors++;
       end
     join_any
     disable fork;
     repeat (10) begin
       @(negedge clk);
-      check_controls("after a register read");
+      check_controls("after the register reads");
     end
     if (errors == 0) begin
       $display("FOURSTATE PASS");

@@ -3062,6 +3062,136 @@ module rufiji_dpa_tb;
              cases);
   endtask
 
+  // TEST: RESET OF A FATAL ARRAY
+  // rst_n falls on each edge around the one at which a fatal error stops the array, and each reset must leave the
+  // array in its reset state, able to run. A run of the same case without a reset places the window: it gives the
+  // last edge at which op_ready was high, counted from the edge that took the job's first beat.
+  localparam int OP_PAR_SITE = 16;   // no INJECT site: an op_par error on the job's first beat
+  localparam int FATAL_CAUSES = 5;
+  localparam int RESET_LEAD = 12;    // edges before the last op_ready that the window starts
+
+  function automatic string fatal_cause_name(input int site, input int tile, input int lane, input bit persistent);
+    if (site == OP_PAR_SITE) begin
+      return "op_par error";
+    end else if (persistent) begin
+      return $sformatf("persistent site %0d on tile %0d lane %0d", site, tile, lane);
+    end
+    return $sformatf("one-shot site %0d on tile %0d lane %0d", site, tile, lane);
+  endfunction
+
+  // A LOAD, the fault, and a RUN job of 16 beats. With offset 0 the case runs on until the array is fatal, and
+  // last_ready returns the op_ready edge. Otherwise rst_n falls 0.31 ns after the edge `offset` edges past the one
+  // that took the first beat.
+  task automatic fatal_reset_case(input int site, input int tile, input int lane, input bit persistent,
+                                  input logic [31:0] entry, input int offset, output int last_ready);
+    logic [31:0] status;
+    logic [31:0] last;
+    longint base;
+    longint start;
+    string what;
+    what = fatal_cause_name(site, tile, lane, persistent);
+    if (offset != 0) begin
+      what = $sformatf("%s, rst_n %0d edges after the first beat", what, offset);
+    end
+    ready_mode = READY_HIGH;
+    valid_percent = 100;
+    submit_load(126, 3, 0);
+    wait_drained(20000);
+    if (site != OP_PAR_SITE) begin
+      arm_injection(tile, lane, site, persistent);
+    end
+    base = beats_taken;
+    submit_job(run_job(254, 4, 1'b0));
+    for (int i = 0; i < 16; i++) begin
+      beat_queue.push_back(make_beat(random_data(0), 8'(random_range(124, 130))));
+    end
+    if (site == OP_PAR_SITE) begin
+      beat_queue[0][75] = ~beat_queue[0][75];
+    end
+
+    // first beat
+    start = cycle;
+    do begin
+      @(posedge clk);
+      #(0.31);
+      if (cycle - start > 2000) begin
+        fail($sformatf("%s: the job's first beat was not taken", what));
+      end
+    end while (beats_taken == base);
+
+    // fatal state without a reset, for the window
+    if (offset == 0) begin
+      last_ready = 0;
+      for (int step = 1; step <= 200; step++) begin
+        @(posedge clk);
+        #(0.31);
+        if (op_ready) begin
+          last_ready = step;
+        end
+      end
+      wait_fatal(what);
+      reg_read(ADDR_STATUS, status);
+      reg_read(ADDR_ERR_LAST, last);
+      if (site != OP_PAR_SITE && !status[16 + tile]) begin
+        fail($sformatf("%s: STATUS 0x%08h lacks the fatal bit of tile %0d", what, status, tile));
+      end
+      if (last != entry) begin
+        fail($sformatf("%s: ERR_LAST 0x%08h, expected 0x%08h", what, last, entry));
+      end
+      core_reset(6);
+    end else begin
+      repeat (offset - 1) @(posedge clk);
+      core_reset(6);
+    end
+
+    // reset state, read from the first access after rst_n
+    expect_register(ADDR_STATUS, 32'd0, {what, ", STATUS after rst_n"});
+    expect_register(ADDR_ERR, 32'd0, {what, ", ERR after rst_n"});
+    expect_register(ADDR_ERR_FIRST, 32'd0, {what, ", ERR_FIRST after rst_n"});
+    expect_register(ADDR_ERR_LAST, 32'd0, {what, ", ERR_LAST after rst_n"});
+    expect_register(ADDR_INJECT, 32'd0, {what, ", INJECT after rst_n"});
+    expect_register(ADDR_RPL_COUNT + 8'(tile), 32'd0, {what, ", RPL_COUNT after rst_n"});
+    expect_register(ADDR_JOBS_DONE, 32'd0, {what, ", JOBS_DONE after rst_n"});
+  endtask
+
+  // The replay-buffer parity error comes after the failed verdict that drops op_ready, and the replay limit two
+  // replays after it, so their windows reach further past that edge.
+  task automatic test_fatal_reset();
+    int sites [FATAL_CAUSES] = '{15, 13, 14, 9, OP_PAR_SITE};
+    int tiles [FATAL_CAUSES] = '{7, 4, 0, 3, 0};
+    int lanes [FATAL_CAUSES] = '{0, 2, 1, 1, 0};
+    bit persistent [FATAL_CAUSES] = '{1'b0, 1'b0, 1'b0, 1'b1, 1'b0};
+    int kinds [FATAL_CAUSES] = '{KIND_PORT_PARITY, KIND_WEIGHT_PARITY, KIND_REPLAY_PARITY, KIND_REPLAY_LIMIT,
+                                 KIND_PORT_PARITY};
+    int logged_lanes [FATAL_CAUSES] = '{0, 2, 0, 1, 0};
+    int trailing [FATAL_CAUSES] = '{3, 3, 8, 24, 3};
+    logic [31:0] entry;
+    int last_ready;
+    int unused;
+    int first;
+    int resets;
+    stimulus_state = 64'hFA7A_2E5E_0000_0005;
+    valid_state = 64'hD;
+    ready_state = 64'hE;
+    start_up();
+    resets = 0;
+    for (int cause = 0; cause < FATAL_CAUSES; cause++) begin
+      entry = log_entry(kinds[cause], tiles[cause], logged_lanes[cause]);
+      fatal_reset_case(sites[cause], tiles[cause], lanes[cause], persistent[cause], entry, 0, last_ready);
+      first = last_ready > RESET_LEAD ? last_ready - RESET_LEAD : 1;
+      for (int offset = first; offset <= last_ready + trailing[cause]; offset++) begin
+        fatal_reset_case(sites[cause], tiles[cause], lanes[cause], persistent[cause], entry, offset, unused);
+        resets++;
+      end
+      $display("fatal reset: %s, op_ready last high %0d edges after the first beat, rst_n after edges %0d to %0d",
+               fatal_cause_name(sites[cause], tiles[cause], lanes[cause], persistent[cause]), last_ready, first,
+               last_ready + trailing[cause]);
+    end
+    recover("the resets of a fatal array");
+    $display("fatal reset: %0d resets around a fatal error, each left the reset state, %0d output blocks matched",
+             resets, blocks_received);
+  endtask
+
   // TEST: JOB SEQUENCING
   task automatic test_jobs();
     logic [31:0] job_patterns [3] = '{32'hFFFF_07FF, 32'h5555_0555, 32'hAAAA_02AA};
@@ -3854,6 +3984,7 @@ module rufiji_dpa_tb;
       "replay": test_replay();
       "fatal": test_fatal();
       "rearm": test_rearm();
+      "fatal_reset": test_fatal_reset();
       "jobs": test_jobs();
       "saturate": test_saturate();
       "reset": test_reset();
