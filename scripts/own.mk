@@ -30,14 +30,14 @@ own_bad = mkdir -p $(OWN_DIR); if $(2) > $(OWN_DIR)/$(1).log 2>&1; then cat $(OW
   grep -Eq '$(3)' $(OWN_DIR)/$(1).log || { echo "$(1): failed, but not with '$(3)'"; exit 1; }; \
   echo "$(1): failed as it should"
 
-.PHONY: own-checks own-ir own-slvt own-utilization own-flat own-bad \
-  own-ir-bad own-slvt-bad own-utilization-bad own-flat-bad own-cases
+.PHONY: own-checks own-ir own-slvt own-utilization own-flat own-spacing own-bad \
+  own-ir-bad own-slvt-bad own-utilization-bad own-flat-bad own-spacing-bad own-cases
 
 own-checks:
-	@status=0; for check in own-ir own-slvt own-utilization own-flat; do \
+	@status=0; for check in own-ir own-slvt own-utilization own-flat own-spacing; do \
 	  $(MAKE) --no-print-directory -k -f $(OWN_MAKEFILE) $$check || status=1; done; exit $$status
 
-own-bad: own-ir-bad own-slvt-bad own-utilization-bad own-flat-bad
+own-bad: own-ir-bad own-slvt-bad own-utilization-bad own-flat-bad own-spacing-bad
 
 # IR DROP OF BOTH LEVELS
 own-ir:
@@ -97,6 +97,33 @@ own-flat-bad:
 	  FLAT_TILE_V=tests/cases/flat_bad/dpa_tile.v FLAT_TILE_SPEF=tests/cases/flat_bad/dpa_tile.spef \
 	  FLAT_SDC=tests/cases/flat_bad/rufiji_dpa.sdc $(OWN_STA) scripts/flat_timing.tcl,^OWN flat_parasitics_func_slow FAIL [1-9])
 	@grep -q '^OWN flat_setup_func_slow PASS' $(OWN_DIR)/flat_bad.log
+
+# METAL SPACING
+# Every gap on M1 to M3 of the final GDS, through the whole hierarchy. The markers are kept in a
+# .lyrdb beside the log for viewing.
+OWN_PYTHON ?= $(or $(PYTHON_EXE),python3)
+OWN_SPACING = $(OWN_PYTHON) scripts/metal_spacing.py --threads 4
+
+own-spacing:
+	@status=0; \
+	( $(call own_run,metal_spacing_dpa_tile,$(OWN_SPACING) $(OWN_TILE_FINAL)/6_final.gds --top dpa_tile \
+	  --report $(OWN_DIR)/metal_spacing_dpa_tile.lyrdb) ) || status=1; \
+	( $(call own_run,metal_spacing_rufiji_dpa,$(OWN_SPACING) $(OWN_TOP_RESULTS)/6_final.gds --top rufiji_dpa \
+	  --report $(OWN_DIR)/metal_spacing_rufiji_dpa.lyrdb) ) || status=1; \
+	exit $$status
+
+# An M1 line end (a pin in a child cell) 15 nm from a wire and a 16 nm notch, M3 line ends whose
+# corners are 12 nm and 17.96 nm apart, and M2 gaps of exactly 18 nm that must pass
+own-spacing-bad: $(OWN_DIR)/cases/metal_spacing_bad.gds
+	@$(call own_bad,metal_spacing_bad,$(OWN_SPACING) $< --top spacing_bad --report $(OWN_DIR)/metal_spacing_bad.lyrdb,^OWN metal_spacing_M1_spacing_bad FAIL 2 0 smallest gap 15.0 nm)
+	@grep -q '^OWN metal_spacing_M3_spacing_bad FAIL 2 0 smallest gap 12.0 nm, below 18 nm at (0.201, 1.127) (0.206, 1.018) um$$' \
+	  $(OWN_DIR)/metal_spacing_bad.log || { echo "metal_spacing_bad: the M3 corners were not found"; exit 1; }
+	@grep -q "text: 'gap 17.96 nm'" $(OWN_DIR)/metal_spacing_bad.lyrdb || { echo "metal_spacing_bad: no marker of 17.96 nm"; exit 1; }
+	@grep -q '^OWN metal_spacing_M2_spacing_bad PASS 0 0 ' $(OWN_DIR)/metal_spacing_bad.log \
+	  || { echo "metal_spacing_bad: a gap of exactly 18 nm was flagged"; exit 1; }
+
+$(OWN_DIR)/cases/metal_spacing_bad.gds: tests/cases/metal_spacing_bad.py
+	$(OWN_PYTHON) $< $@
 
 # Small tile and top databases for the bad cases, from their DEF and the kit's LEFs
 own-cases: $(OWN_DIR)/cases/small_tile.odb $(OWN_DIR)/cases/small_top.odb
