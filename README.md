@@ -121,6 +121,7 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Top port-register skew | 5% of the period (44.45 ps) | met (38.1 ps at SS on top-eco-10); clock slew at TT 75.9 ps at one clock pin (`u_notch_5/t2_valid`) against 60 ps, open | top-eco-14 sign-off |
 | Top hold, both modes, every corner | >= 0 | -0.6 ps at FF at one lockup latch (`scan_lockup_1_1/D`), open; +7.8 ps on top-eco-10 | top-eco-14 sign-off |
 | Top routing | no markers | 2,758 rule markers, 1,233 of them shorts (979 on M3), 2,726 in the south strip, after four passes of detailed routing (2,566 router markers) and the ECO's 1,270 nets; LVS found 47 shorts, one of them VDD to VSS; open (top-eco-10: 610 markers, 64 shorts, 12 LVS shorts) | top-eco-14 sign-off |
+| Top metal spacing on M1 to M3, every gap through the whole GDS | no gap below 18 nm | 5 gaps on M1 (17.0 nm), 25 on M2 (8.0 nm) and 326 on M3 (2.0 nm), each at a metal-spacing marker that detailed routing left, open; the tile has none | `make own-spacing`, top-route-19 (before its ECO) and tile-eco-14 |
 | Top DRC deck | no markers | 376 signal markers in the south strip (corner spacing on M2 and M3, spacing on M4 to M6, bends on M4 and M5, V3 to V5 cut spacing) in the 235 windows that the deck ran on (345 on top-eco-10), open | top-eco-14 sign-off |
 | Flat timing of the array | >= 0 | func setup +1.3 ps (SS), shift setup +4,782.0 ps and hold +8.3 ps met; func hold -4.1 ps at FF at one lockup latch (`scan_lockup_1_1/D`), open; in func the SI pins of flops whose SE is at constant 0 are left out, since the Liberty's SI checks hold only with SE high (flat-trace-3); every driver with a load has parasitics | `make own-flat`, top-eco-14 with tile-eco-13 |
 | Top static IR drop at the power-virus load | <= 1.6% | VDD 0.84%, VSS 1.02% | top-eco-14 sign-off |
@@ -141,8 +142,8 @@ throughput goal needs.
 
 ## Checks of the project's own
 
-signoff does not trace scan chains, add the two levels' drops or time the array flat, so
-short scripts of the project's own do. Each prints `OWN key PASS|FAIL figure limit` and is
+signoff does not trace scan chains, add the two levels' drops, time the array flat or
+measure every metal gap of a large die, so short scripts of the project's own do. Each prints `OWN key PASS|FAIL figure limit` and is
 seen failing on its bad case in `tests/cases` (`make own-bad`, in CI).
 
 | Check | Command | Bad case |
@@ -152,7 +153,8 @@ seen failing on its bad case in `tests/cases` (`make own-bad`, in CI).
 | Utilization of the tile's L when placed | `make own-utilization` | `make own-utilization-bad` |
 | Flat timing, both netlists and parasitics, both modes, slow and fast | `make own-flat` | `make own-flat-bad` |
 | Scan shift through every chain of the assembled netlists | `make scan-shift` | `make scan-shift-bad` |
-| Four-state reset check (Icarus) | `make fourstate` | `make fourstate-bad` |
+| Four-state reset check (Icarus): control outputs and every register read after reset | `make fourstate` | `make fourstate-bad` (no reset; INJECT written unknown) |
+| Gaps below 18 nm on M1 to M3 of each level's final GDS, at any edge length, through the whole hierarchy (`scripts/metal_spacing.py`) | `make own-spacing` | `make own-spacing-bad` (a pin's line end 15 nm from a wire, M3 corners 12 nm apart, gaps of exactly 18 nm that pass) |
 | The tile's unit bench with its assertions (lanes in step, replay beats), in CI | `make tile-checks` | `make tile-checks-bad` |
 | Floorplan and scan targets of the placed tile | `make -f flow/flow.mk ci-place` | `ci-floorplan-bad`, `ci-place-bad` |
 | Signal pins of the tile and the top on their layer's routing tracks (`flow/tile_pin_tracks.tcl`, in each level's pin placement) | `make -f flow/flow.mk flow-place`, `make -f flow/flow.mk DESIGN=rufiji_dpa flow-place` | `make -f flow/flow.mk tile-pin-tracks-bad` (the tile's placed database with its M5 tracks moved; the top's use of the check failed once on top-route-15's floorplan, runs/runs.rst) |
