@@ -121,7 +121,7 @@ figures from `signoff run` on the routed levels, and the rest from the project's
 | Top port-register skew | 5% of the period (44.45 ps) | met (38.1 ps at SS on top-eco-10); clock slew at TT 75.9 ps at one clock pin (`u_notch_5/t2_valid`) against 60 ps, open | top-eco-14 sign-off |
 | Top hold, both modes, every corner | >= 0 | -0.6 ps at FF at one lockup latch (`scan_lockup_1_1/D`), open; +7.8 ps on top-eco-10 | top-eco-14 sign-off |
 | Top routing | no markers | 2,758 rule markers, 1,233 of them shorts (979 on M3), 2,726 in the south strip, after four passes of detailed routing (2,566 router markers) and the ECO's 1,270 nets; LVS found 47 shorts, one of them VDD to VSS; open (top-eco-10: 610 markers, 64 shorts, 12 LVS shorts) | top-eco-14 sign-off |
-| Top metal spacing on M1 to M3, every gap through the whole GDS | no gap below 18 nm | 5 gaps on M1 (17.0 nm), 25 on M2 (8.0 nm) and 326 on M3 (2.0 nm), each at a metal-spacing marker that detailed routing left, open; the tile has none | `make own-spacing`, top-route-19 (before its ECO) and tile-eco-14 |
+| Top metal spacing on M1 to M3, every gap through the whole GDS | no gap below 18 nm | 5 gaps on M1 (17.0 nm), 26 on M2 (8.0 nm) and 333 on M3 (2.0 nm), open; before the ECO 5, 25 and 326, each at a metal-spacing marker that detailed routing left; the tile has none | `make own-spacing`, top-eco-15 (top-route-19) and tile-eco-14 |
 | Top DRC deck | no markers | 376 signal markers in the south strip (corner spacing on M2 and M3, spacing on M4 to M6, bends on M4 and M5, V3 to V5 cut spacing) in the 235 windows that the deck ran on (345 on top-eco-10), open | top-eco-14 sign-off |
 | Flat timing of the array | >= 0 | func setup +1.3 ps (SS), shift setup +4,782.0 ps and hold +8.3 ps met; func hold -4.1 ps at FF at one lockup latch (`scan_lockup_1_1/D`), open; in func the SI pins of flops whose SE is at constant 0 are left out, since the Liberty's SI checks hold only with SE high (flat-trace-3); every driver with a load has parasitics | `make own-flat`, top-eco-14 with tile-eco-13 |
 | Top static IR drop at the power-virus load | <= 1.6% | VDD 0.84%, VSS 1.02% | top-eco-14 sign-off |
